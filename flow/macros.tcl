@@ -266,8 +266,12 @@ proc put {path x y orient {toward up}} {
   $inst setPlacementStatus FIRM
 }
 
-proc put_lane {lane x align y_top} {
-  set y $y_top
+# A lane's macros stack downward from y_top, each one two M4 pitches below
+# the last as placed (tracks included), as stacked banks do; top_gap keeps
+# the first one as far from a macro above it.
+proc put_lane {lane x align y_top {top_gap 0}} {
+  set gap [expr {2 * [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]}]
+  set y [expr {$y_top - $top_gap}]
   foreach part {u_transpose u_coefbuf u_scan} {
     set path gen_lane\[$lane\].u_lane.$part.u_macro
     lassign [size_of $path] width height
@@ -277,11 +281,13 @@ proc put_lane {lane x align y_top} {
     } else {
       put $path $x $y R0 down
     }
+    set y [expr {[ord::dbu_to_microns [lindex [[macro $path] getLocation] 1]] - $gap}]
   }
 }
 
 # Stacked banks stand two M4 pitches apart, as the router's access to a pin
 # at one bank's seam broke the M4 spacing to the other bank when they abutted.
+# Stacked lane macros, 32 nm apart, broke it in the same way.
 set bank_gap [expr {2 * [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]}]
 
 # Band A in the west leg, against the west edge, its channel open to the
@@ -308,7 +314,7 @@ put_lane [lindex $lanes_b end] $side right $half
 # Corner square: a lane of copy A hangs from band A's second column, pins
 # toward the channel's mouth, and one of copy B leans on band B's first column.
 if {[llength $lanes_a] == 2} {
-  put_lane [lindex $lanes_a 1] $band_a_x1 left $half
+  put_lane [lindex $lanes_a 1] $band_a_x1 left $half $bank_gap
 }
 if {[llength $lanes_b] == 2} {
   put_lane [lindex $lanes_b 0] $half right [expr {2 * $bank_height}]

@@ -33,8 +33,9 @@ if {[$bottom_row getOrient] == "R0"} {
 }
 set m8_width 0.08
 set m8_pitch [expr {10 * $row_height}]
+# The offset places the strap's centre line.
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-  -offset [expr {$vdd_rail + 0.5 * $row_height - $m8_width / 2}] \
+  -offset [expr {$vdd_rail + 0.5 * $row_height}] \
   -spacing [expr {$m8_pitch / 2 - $m8_width}]
 
 # Every macro must be crossed by two straps of each net over its M4 supply
@@ -67,11 +68,17 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [e
   -spacing [expr {$m9_pitch / 2 - $m9_width}]
 
 # Default cut arrays break the V6 and V8 spacing rules, so every stack takes
-# the wider of the two cut pitches.
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
+# the wider of the two cut pitches. A stack down to a rail blocks the
+# vertical signal layers under its strap over the width of its pads, so it
+# keeps to three columns of cuts: five left single-track gcells on M3 under
+# every M9 strap, and made M5 pads 0.48 um wide, an even multiple of the M5
+# width that the rules forbid.
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -orient {R0 R180 MX MY}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+# The macros' stacks keep to three columns as well: five made the same
+# 0.48 um M5 pads over the macros' M4 supply pins.
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 3
 
