@@ -144,8 +144,11 @@ $(HASHES)/cts: $(HASHES)/place FORCE
 	$(call update_hash,$(HASHES)/place $(CTS_HOOKS) tools/tools.mk,"$(PNR_VERSION)" "$(PNR_CTS_ARGS)")
 
 # Each corner has a session of its own, and both run side by side.
+# A third argument names a folder of sign-off's parasitics (SS.spef, FF.spef),
+# which then stand in for the placement estimates.
 clock_report = rm -f $(REPORTS)/macro_clock_$(2)_*.tsv $(REPORTS)/clock_$(2)_*.txt; pids=; for corner in slow fast; do \
-	libs="$(SYNTH_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	libs="$(SYNTH_LIBS)"; spef=SS.spef; [ $$corner = fast ] && { libs="$(FAST_LIBS)"; spef=FF.spef; }; \
+	$(if $(3),CLOCK_SPEF=$(3)/$$spef) \
 	CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(1) CHECK_LIBS="$$libs" CHECK_SDC=$(SDC_FUNC) \
 		CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_REPORTS=$(REPORTS) CLOCK_STAGE=$(2) CLOCK_CORNER=$$corner \
 		SIGNOFF_MODE=1 $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl \
@@ -306,7 +309,7 @@ four-state: $(BENCH_FILES)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 
 ci-layout: place equiv early check-floorplan check-floorplan-selftest four-state
 
@@ -318,14 +321,54 @@ ci:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks of what it does not measure: the shift simulation
-# through every chain of the final netlist, the four-state bench runs, and
-# the clock figures of the routed design.
+# through every chain of the final netlist, the four-state bench runs, the
+# clock targets on sign-off's parasitics (insertion, skew, port registers,
+# hold-buffer area, SLVT share) and the floorplan rules on the final layout
+# (utilization, the L and its pin edges, macros, routing layers). Every part
+# runs, and the target fails if any of them fails.
 CHAIN_REPORT := $(WORK_HOME)/reports/asap7/$(DESIGN)/base/scan_chains.tsv
+SIGNOFF_OUT  := build/signoff/$(DESIGN)
+# Extra options of the sign-off command, such as --record to write runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 scan-shift: $(WORK_HOME)/final.done
 	python3 scripts/scan_shift_sim run $(RESULTS)/6_final.v $(CHAIN_REPORT) --work $(WORK_HOME)/scan_shift
 
-signoff: $(WORK_HOME)/final.done scan-shift four-state
-	signoff run $(SIGNOFF_CONFIG) -j 4
+# Needs a sign-off run of the final layout (its parasitics/ folder).
+clock-check: $(WORK_HOME)/final.done
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef || \
+		{ echo "FAIL clock-check: no sign-off parasitics in $(SIGNOFF_OUT)/parasitics"; exit 1; }
+	@mkdir -p $(REPORTS)
+	@$(call clock_report,$(FINAL_DIR)/$(DESIGN).def,final,$(abspath $(SIGNOFF_OUT)/parasitics))
+	python3 scripts/clock_judge.py $(REPORTS)/clock_final_slow.txt $(REPORTS)/clock_final_fast.txt
 
-.PHONY: scan-shift signoff
+# The judge must refuse a copy of the slow report with the insertion raised
+# over its limit and a line it does not know.
+clock-check-selftest:
+	@test -f $(REPORTS)/clock_final_slow.txt || { echo "Error: run make clock-check first"; exit 1; }
+	@mkdir -p $(WORK_HOME)/selftest
+	sed -E '0,/insertion +[0-9.]+ ps/s//insertion  351.0 ps/' $(REPORTS)/clock_final_slow.txt \
+		> $(WORK_HOME)/selftest/clock_bad.txt
+	echo "unknown figure" >> $(WORK_HOME)/selftest/clock_bad.txt
+	@if python3 scripts/clock_judge.py $(WORK_HOME)/selftest/clock_bad.txt > $(WORK_HOME)/selftest/clock.log; then \
+		echo "FAIL: the clock judge passed a spoiled report"; exit 1; fi
+	@grep -q "FAIL final slow clk insertion 351.0" $(WORK_HOME)/selftest/clock.log && \
+		grep -q "line not understood: unknown figure" $(WORK_HOME)/selftest/clock.log || \
+		{ cat $(WORK_HOME)/selftest/clock.log; echo "FAIL: the clock judge failed for another reason"; exit 1; }
+	@echo "PASS: the clock judge refused the spoiled report"
+
+check-floorplan-final: $(WORK_HOME)/final.done
+	$(call check_run,$(FINAL_DIR)/$(DESIGN).def)
+
+signoff: $(WORK_HOME)/final.done
+	@status=0; failed=; \
+	$(MAKE) --no-print-directory scan-shift || { status=1; failed="$$failed scan-shift"; }; \
+	$(MAKE) --no-print-directory four-state || { status=1; failed="$$failed four-state"; }; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
+	$(MAKE) --no-print-directory clock-check || { status=1; failed="$$failed clock-check"; }; \
+	$(MAKE) --no-print-directory clock-check-selftest || { status=1; failed="$$failed clock-check-selftest"; }; \
+	$(MAKE) --no-print-directory check-floorplan-final || { status=1; failed="$$failed check-floorplan-final"; }; \
+	if [ $$status = 0 ]; then echo "make signoff: every part passed"; \
+	else echo "make signoff: failed:$$failed"; fi; exit $$status
+
+.PHONY: scan-shift clock-check clock-check-selftest check-floorplan-final signoff
