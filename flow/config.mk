@@ -62,7 +62,9 @@ export TREE_SDC_FILE         := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL $(CTS_TOOL_ARGS)
-export HOLD_SLACK_MARGIN      = 5
+# Sign-off's extraction read hold at FF some 6 ps worse than the flow's own
+# at an input port (res_qidx[4], -0.9 ps against the flow's margin of 5 ps).
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

@@ -27,51 +27,63 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # every other such cut, corner to corner, and the router does not know that
 # rule: a signal via on the next M2 track, beside the last cut of a rail's
 # stack, stood 29 nm off. The stack's M2 pad ends 5 nm past its last cuts,
-# so before routing it is lengthened to 15 nm past them at both ends, and
-# such pairs fall under the 27 nm rule for one cut with an end cap.
+# so before routing each rail via takes a copy whose M2 reaches 15 nm past
+# them at both ends, and such pairs fall under the 27 nm rule for one cut
+# with an end cap. The longer pad is part of the via: as a separate M2 wire
+# its ends were read with an extension of half its width, which put 414 of
+# the router's end-of-line keep-out markers on the signal wires beside them.
 set block [ord::get_db_block]
-set m2 [[[ord::get_db] getTech] findLayer M2]
 set end_cap [ord::microns_to_dbu 0.015]
-set lengthened 0
+set capped [dict create]
+set replaced 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
-    set pads {}
+    set rail_vias {}
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} {
-        continue
+      if {[$sbox isVia] && [$sbox getBlockVia] != "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] == "M1"} {
+        lappend rail_vias $sbox
       }
+    }
+    foreach sbox $rail_vias {
       set via [$sbox getBlockVia]
-      if {$via == "NULL" || [[$via getBottomLayer] getName] != "M1"} {
-        continue
+      if {![dict exists $capped [$via getName]]} {
+        set cuts {}
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] == "V1"} {
+            lappend cuts [$box xMin] [$box xMax]
+          }
+        }
+        if {![llength $cuts]} {
+          error "rail stack via [$via getName] has no V1 cut"
+        }
+        set copy [odb::dbVia_create $block "[$via getName]_cap"]
+        set pads 0
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getName] == "M2"} {
+            odb::dbBox_create $copy $layer [expr {[tcl::mathfunc::min {*}$cuts] - $end_cap}] [$box yMin] \
+              [expr {[tcl::mathfunc::max {*}$cuts] + $end_cap}] [$box yMax]
+            incr pads
+          } else {
+            odb::dbBox_create $copy $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+        if {$pads != 1} {
+          error "rail stack via [$via getName] has $pads M2 pads"
+        }
+        dict set capped [$via getName] $copy
       }
       lassign [$sbox getViaXY] x y
-      set cuts {}
-      set pad {}
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] == "NULL"} {
-          continue
-        }
-        switch [[$box getTechLayer] getName] {
-          V1 {lappend cuts [$box xMin] [$box xMax]}
-          M2 {set pad [list [$box yMin] [$box yMax]]}
-        }
-      }
-      if {![llength $cuts] || ![llength $pad]} {
-        error "rail stack via [$via getName] has no V1 cut or no M2 pad"
-      }
-      lappend pads [list [expr {$x + [tcl::mathfunc::min {*}$cuts] - $end_cap}] [expr {$y + [lindex $pad 0]}] \
-        [expr {$x + [tcl::mathfunc::max {*}$cuts] + $end_cap}] [expr {$y + [lindex $pad 1]}]]
-    }
-    foreach pad $pads {
-      odb::dbSBox_create $swire $m2 {*}$pad "NONE"
-      incr lengthened
+      odb::dbSBox_create $swire [dict get $capped [$via getName]] $x $y [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr replaced
     }
   }
 }
-if {$lengthened == 0} {
-  error "no M2 pad of a rail's via stack was found"
+if {$replaced == 0} {
+  error "no rail via of the grid was found"
 }
-puts "M2 end caps: $lengthened rail stack pads lengthened to 15 nm past their last V1 cuts"
+puts "M2 end caps: $replaced rail vias replaced by [dict size $capped] copies whose M2 reaches 15 nm past the last V1 cut"
 
 # CHECKS
 # The flow builds the grid after the grid script, so it is checked here.
