@@ -343,19 +343,20 @@ clock-check: $(WORK_HOME)/final.done
 	python3 scripts/clock_judge.py $(REPORTS)/clock_final_slow.txt $(REPORTS)/clock_final_fast.txt
 
 # The judge must refuse a copy of the slow report with the insertion raised
-# over its limit and a line it does not know.
+# over its limit, and another with a line that it does not know.
 clock-check-selftest:
 	@test -f $(REPORTS)/clock_final_slow.txt || { echo "Error: run make clock-check first"; exit 1; }
 	@mkdir -p $(WORK_HOME)/selftest
 	sed -E '0,/insertion +[0-9.]+ ps/s//insertion  351.0 ps/' $(REPORTS)/clock_final_slow.txt \
-		> $(WORK_HOME)/selftest/clock_bad.txt
-	echo "unknown figure" >> $(WORK_HOME)/selftest/clock_bad.txt
-	@if python3 scripts/clock_judge.py $(WORK_HOME)/selftest/clock_bad.txt > $(WORK_HOME)/selftest/clock.log; then \
-		echo "FAIL: the clock judge passed a spoiled report"; exit 1; fi
-	@grep -q "FAIL final slow clk insertion 351.0" $(WORK_HOME)/selftest/clock.log && \
-		grep -q "line not understood: unknown figure" $(WORK_HOME)/selftest/clock.log || \
-		{ cat $(WORK_HOME)/selftest/clock.log; echo "FAIL: the clock judge failed for another reason"; exit 1; }
-	@echo "PASS: the clock judge refused the spoiled report"
+		> $(WORK_HOME)/selftest/clock_late.txt
+	{ cat $(REPORTS)/clock_final_slow.txt; echo "unknown figure"; } > $(WORK_HOME)/selftest/clock_unread.txt
+	@for spoiled in late unread; do \
+		if python3 scripts/clock_judge.py $(WORK_HOME)/selftest/clock_$$spoiled.txt > $(WORK_HOME)/selftest/clock_$$spoiled.log; then \
+			echo "FAIL: the clock judge passed the spoiled report clock_$$spoiled.txt"; exit 1; fi; done
+	@grep -q "FAIL final slow clk insertion 351.0" $(WORK_HOME)/selftest/clock_late.log && \
+		grep -q "line not understood: unknown figure" $(WORK_HOME)/selftest/clock_unread.log || \
+		{ cat $(WORK_HOME)/selftest/clock_*.log; echo "FAIL: the clock judge failed for another reason"; exit 1; }
+	@echo "PASS: the clock judge refused both spoiled reports"
 
 check-floorplan-final: $(WORK_HOME)/final.done
 	$(call check_run,$(FINAL_DIR)/$(DESIGN).def)

@@ -114,15 +114,39 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps_notch $shape]} {
-        incr wires
+}
+# Signal wires are not open to the script's database interface shape by
+# shape, so they are read from the DEF's NETS section: every routing point
+# and via, with '*' for a coordinate repeated from the point before. A
+# Manhattan segment between two points outside the notch, a quadrant at the
+# die's corner, cannot cross it, so the points suffice.
+proc notch_points {def_file} {
+  global half
+  set count 0
+  set px 0
+  set py 0
+  set stream [open $def_file]
+  set in_nets 0
+  while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    foreach {all x y} [regexp -all -inline {\(\s*([-0-9*]+)\s+([-0-9*]+)(?:\s+[-0-9]+)?\s*\)} $line] {
+      if {$x ne "*"} { set px $x }
+      if {$y ne "*"} { set py $y }
+      if {$px > $half && $py > $half} {
+        incr count
       }
     }
   }
+  close $stream
+  return $count
 }
+incr wires [notch_points $::env(CHECK_DEF)]
 if {[llength $intruders] || $wires} {
   fail notch "[llength $intruders] cells or rows and $wires wire or strap shapes in the notch: [lrange $intruders 0 4]"
 } else {

@@ -1,10 +1,14 @@
 include = "signoff/rdoq.limits.toml"
 design = "design.json"
 
+# The build folder; a trial layout is judged with -D build=FOLDER.
+[vars]
+build = "build/rdoq"
+
 [files]
-synth = "build/rdoq/synth/rdoq.v"
-def = "build/rdoq/final/rdoq.def"
-gds = "build/rdoq/final/rdoq.gds"
+synth = "$build/synth/rdoq.v"
+def = "$build/final/rdoq.def"
+gds = "$build/final/rdoq.gds"
 
 # MODES
 [[mode]]
