@@ -361,6 +361,18 @@ clock-check-selftest:
 check-floorplan-final: $(WORK_HOME)/final.done
 	$(call check_run,$(FINAL_DIR)/$(DESIGN).def)
 
+# A copy of the final DEF with a signal wire on M8 in the notch must fail on
+# both counts: the rules read routed wires from the DEF text.
+check-floorplan-final-selftest: $(WORK_HOME)/final.done
+	@mkdir -p $(WORK_HOME)/selftest
+	python3 scripts/spoil_wires.py $(FINAL_DIR)/$(DESIGN).def $(WORK_HOME)/selftest/wires_bad.def
+	@if $(call check_run,$(WORK_HOME)/selftest/wires_bad.def) > $(WORK_HOME)/selftest/wires.log 2>&1; then \
+		echo "FAIL: the check passed a wire in the notch"; exit 1; fi
+	@grep -q "FAIL notch: 0 cells or rows and [1-9]" $(WORK_HOME)/selftest/wires.log && \
+		grep -q "FAIL layers: [1-9][0-9]* signal shapes above" $(WORK_HOME)/selftest/wires.log || \
+		{ cat $(WORK_HOME)/selftest/wires.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@echo "PASS: the check refused the wire in the notch"
+
 signoff: $(WORK_HOME)/final.done
 	@status=0; failed=; \
 	$(MAKE) --no-print-directory scan-shift || { status=1; failed="$$failed scan-shift"; }; \
@@ -369,7 +381,8 @@ signoff: $(WORK_HOME)/final.done
 	$(MAKE) --no-print-directory clock-check || { status=1; failed="$$failed clock-check"; }; \
 	$(MAKE) --no-print-directory clock-check-selftest || { status=1; failed="$$failed clock-check-selftest"; }; \
 	$(MAKE) --no-print-directory check-floorplan-final || { status=1; failed="$$failed check-floorplan-final"; }; \
+	$(MAKE) --no-print-directory check-floorplan-final-selftest || { status=1; failed="$$failed check-floorplan-final-selftest"; }; \
 	if [ $$status = 0 ]; then echo "make signoff: every part passed"; \
 	else echo "make signoff: failed:$$failed"; fi; exit $$status
 
-.PHONY: scan-shift clock-check clock-check-selftest check-floorplan-final signoff
+.PHONY: scan-shift clock-check clock-check-selftest check-floorplan-final check-floorplan-final-selftest signoff

@@ -117,12 +117,14 @@ foreach net [$block getNets] {
 }
 # Signal wires are not open to the script's database interface shape by
 # shape, so they are read from the DEF's NETS section: every routing point
-# and via, with '*' for a coordinate repeated from the point before. A
-# Manhattan segment between two points outside the notch, a quadrant at the
-# die's corner, cannot cross it, so the points suffice.
-proc notch_points {def_file} {
+# and via, with '*' for a coordinate repeated from the point before, and the
+# layer of every wire. A Manhattan segment between two points outside the
+# notch, a quadrant at the die's corner, cannot cross it, so the points
+# suffice. Returns the points in the notch and a dict of layers to wires.
+proc read_net_wires {def_file} {
   global half
   set count 0
+  set layers [dict create]
   set px 0
   set py 0
   set stream [open $def_file]
@@ -135,6 +137,9 @@ proc notch_points {def_file} {
     if {[string match "END NETS*" $line]} {
       break
     }
+    foreach {all layer} [regexp -all -inline {(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)} $line] {
+      dict incr layers $layer
+    }
     foreach {all x y} [regexp -all -inline {\(\s*([-0-9*]+)\s+([-0-9*]+)(?:\s+[-0-9]+)?\s*\)} $line] {
       if {$x ne "*"} { set px $x }
       if {$y ne "*"} { set py $y }
@@ -144,9 +149,10 @@ proc notch_points {def_file} {
     }
   }
   close $stream
-  return $count
+  return [list $count $layers]
 }
-incr wires [notch_points $::env(CHECK_DEF)]
+lassign [read_net_wires $::env(CHECK_DEF)] notch_points net_layers
+incr wires $notch_points
 if {[llength $intruders] || $wires} {
   fail notch "[llength $intruders] cells or rows and $wires wire or strap shapes in the notch: [lrange $intruders 0 4]"
 } else {
@@ -378,13 +384,13 @@ foreach net [$block getNets] {
     }
     continue
   }
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_signals
-      }
-    }
+}
+dict for {name count} $net_layers {
+  set layer [$tech findLayer $name]
+  if {$layer == "NULL"} {
+    fail layers "the DEF's nets name a layer $name that the technology lacks"
+  } elseif {[$layer getRoutingLevel] > $top_level} {
+    incr high_signals $count
   }
 }
 foreach bterm [$block getBTerms] {
