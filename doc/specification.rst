@@ -417,6 +417,35 @@ and routing blockages on every layer and no power straps.
   side of a square of four thirds of that, rounded up to 1.08 um so that
   ``h = S/2`` falls on a row boundary. The outline is frozen with the RTL.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and each such change is listed in the run
+records with that reason.
+
+The frozen RTL synthesizes to 103,831 cells with 14,156.7 um2 of cell area
+(``make synth``), and its 17 macros take 7,285.7 um2. At the starting
+utilization of 54% the L's core needs (14,156.7 + 7,285.7) / 0.54 =
+39,708 um2, and the outline that follows, as ``make floorplan`` draws it, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die, the bounding square
+     - 231.12 um x 231.12 um, 53,416.5 um2 (sign-off's ``die_area_um2``)
+   * - Core
+     - the die itself: no core margin; the rows fill 231.12 um x 230.31 um
+   * - L (the square without its north-east quarter of 115.56 um x 115.56 um)
+     - 40,062.3 um2
+   * - Starting utilization of the L
+     - 53.5%
+
+The die's area, 53,416.5 um2, is the goal on ``die_area_um2`` that joins the
+limits with the freeze.
+
 Power
 -----
 

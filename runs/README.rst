@@ -87,6 +87,28 @@ macros (7,286 um2 with three lanes).
      - 114,714
      - 16,295
      - ``first_full_pass.rst``
+   * - second pass, first make signoff
+     - ``36755dd`` (flow ``979e92e``)
+     - GDS, whole sign-off run
+     - +14.4 (SS)
+     - 0
+     - -0.9 (FF)
+     - 0
+     - 0 (sign-off); 414 routing markers (M2 end of line)
+     - 114,492
+     - 16,258
+     - ``second_full_pass.rst``
+   * - second pass, make signoff of record
+     - ``36755dd`` (flow ``b846fc3``)
+     - GDS, SIGNOFF PASS
+     - +11.8 (SS)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 114,309
+     - 16,263
+     - ``second_full_pass.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

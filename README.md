@@ -11,36 +11,45 @@ quarter is left to reconstruction.
 
 ![Placed layout](doc/rdoq_layout.png)
 
-The picture is drawn by `make picture doc-picture` from the placed DEF.
+The picture is drawn by `make picture doc-picture` from the final DEF of the
+run of record below.
 
-The design is **not signed off**. Its first full pass reached a routed layout
-and a GDS, and the whole sign-off run failed on four checks: register
-equivalence with the RTL (since passed, once the corner stage's joined
-registers were described), four routing markers, power-grid DRC, and the
-missing run record. `signoff/pending` lists each open miss with its figure,
-and `runs/first_full_pass.rst` gives the report lines.
+**Status.** `make signoff`, run from a clean checkout (commit `b846fc3`),
+rebuilt every stage to the GDS and gave **SIGNOFF PASS** (27 checks passed,
+none pending), and every one of the project's own checks in it passed
+(`runs/second_full_pass.rst`). The RTL is frozen (see below).
+
+**RTL freeze.** The RTL is frozen as of this landing: an RTL change now needs
+a reason from a report, a review finding or a failing test. The frozen
+netlist's outline at 54% starting utilization is a die and core of
+231.12 um x 231.12 um (53,416.5 um2), with an L of 40,062.3 um2 (starting
+utilization 53.5%); the specification's "RTL freeze and outline" section
+gives the derivation.
 
 ## Targets and results
 
-Routed figures come from the whole sign-off run on the layout of RTL commit
-`36755dd` (`runs/first_full_pass.rst`), at SS, 0.63 V, 100 C with 5% OCV
-and hold also at FF. Bench figures come from the CI run on `192e588`.
+Routed figures come from the sign-off run of record (`make signoff` on
+`b846fc3`, RTL of `36755dd`), at SS, 0.63 V, 100 C with 5% OCV and hold also
+at FF. Bench figures come from the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +13.9 ps at SS | sign-off, routed |
-| Hold | uncertainty 8 ps, SS and FF | +5.1 ps at FF, +24.0 ps at SS | sign-off, routed |
-| Clock skew | at most 80 ps over flops and macro pins | 29.9 ps | sign-off, routed |
-| Insertion delay | at most 350 ps | 300.8 ps latest, 261.1 ps mean at SS | clock report on sign-off's parasitics |
-| Hold buffers | under 10% of cell area | 1.77% | clock report, routed |
-| SLVT share | at most 32% of cells | 14.4% | clock report, routed |
-| Static IR drop | at most 3% a rail | 1.19% | sign-off, routed |
-| Sustained rate | at most 72 cycles per 8x8 block | 68 | bench `+test=workload +seed=1` |
-| Latency, last beat to record | at most 120 cycles | 108 (108 to 109 over seeds 1 to 16) | bench `+test=latency +seed=2` |
+| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +11.8 ps at SS, TNS 0 | sign-off, routed |
+| Hold | uncertainty 8 ps, SS and FF | +5.5 ps at FF, +24.3 ps at SS | sign-off, routed |
+| Clock skew | at most 80 ps over flops and macro pins | 28.5 ps (sign-off); 35.9 ps SS, 32.2 ps FF (clock judge) | sign-off and clock judge, routed |
+| Insertion delay | at most 350 ps | 295.9 ps latest at SS, 194.8 ps at FF | clock judge on sign-off's parasitics |
+| Port registers | within 50 ps of the clock's mean | 12.3 ps | clock judge |
+| Hold buffers | under 10% of cell area | 1.67% | clock judge |
+| SLVT share | at most 32% of cells | 13.6% | clock judge |
+| Static IR drop | at most 3% a rail | 1.39% VDD, 1.32% VSS at 114.0 mW | sign-off, routed |
+| Sustained rate | at most 72 cycles per 8x8 block | 68 | sign-off bench |
+| Latency, last beat to record | at most 120 cycles | 108 (108 to 109 over seeds 1 to 16) | sign-off bench; `runs/admission.rst` |
 | Starting utilization | 54% | 53.5% of the L | `make floorplan` |
-| Scan chains | at most 300 flops | 64 chains, 15,341 flops, at most 300 | `make check-floorplan` |
+| Die area (goal from the freeze) | 53,416.5 um2 | 53,416.5 um2 | sign-off |
+| Scan chains | at most 300 flops | 64 chains, 15,341 flops, all 64 shift clean on the final netlist | `make scan-shift` |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | sign-off coverage |
 | Cells | planned 50,000 (estimate) | 103,831 synthesized with three lanes | `make synth`, runs/trial_synthesis.rst |
-| DRC, routing | no marker | 4 router markers; 24,612 DRC markers in the power grid | sign-off, routed |
+| DRC, routing | no marker beyond a stock block's | 0 and 0 | sign-off, routed |
 
 ## Layout of the repository
 
@@ -63,20 +72,25 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the function checks (`signoff run signoff/rdoq.toml --only
-lock,design,bench,mutants`) beside the flow through placement with its checks,
-the equivalence check of the placed netlist against the RTL, sign-off's early
-checks on the placed DEF, the floorplan and scan rules with their self-test,
-and every bench run in the four-state simulator. It takes about 10 minutes on
-15 cores.
+lock,design,bench,mutants,coverage`) beside the flow through placement with
+its checks, the equivalence check of the placed netlist against the RTL,
+sign-off's early checks on the placed DEF, the floorplan and scan rules with
+their self-test, and every bench run in the four-state simulator. It takes
+about 10 minutes on 15 cores.
 
-`make signoff` runs outside CI: it rebuilds every stage to the GDS, runs the
-shift simulation through every chain and the four-state bench runs, and then
-the whole sign-off. With the banks now stacked two M4 pitches apart, the flow
-stops at global routing on 13 edges of overflow, which is the next work.
+`make signoff` runs outside CI, in about two hours: it rebuilds every stage
+to the GDS and then runs every part even after a failure: the shift
+simulation through every chain of the final netlist, the four-state bench
+runs, the whole sign-off (`SIGNOFF_ARGS=--record` writes runs/signoff.csv),
+the clock judge on sign-off's parasitics (insertion, skew, port registers,
+hold-buffer area, SLVT share) with its self-test, and the floorplan rules on
+the final DEF with theirs. A trial layout in another folder is judged with
+`signoff run signoff/rdoq.toml -D build=FOLDER`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `equiv`, `early`, `picture`, `check-floorplan`, `square-density`,
-`ir-estimate`, `four-state`, `scan-shift`; the Makefile lists them.
+`ir-estimate`, `four-state`, `scan-shift`, `clock-check`,
+`check-floorplan-final`; the Makefile lists them.
 
 ## Required tools
 
