@@ -450,7 +450,10 @@ Power
 -----
 
 VDD and VSS use the cells' M1 rails with followpins, straps on M8 and M9, and
-via stacks down to the rails and to the macros' M4 pins. Signals route on M1
+via stacks down to the rails and to the macros' M4 pins. The M8 straps lie
+midway between two rails; every stack keeps to three columns of cuts, and
+each rail via's M2 pad reaches 15 nm past its last V1 cut (the grid's DRC
+causes and fixes are in the run record of the second full pass). Signals route on M1
 to M7. The supply pins are the M9 straps. Static drop is held at 3% a rail
 with 3 mW a rate bank, 2 mW a buffer and 1 mW a scan table, 39 mW of macros in
 all. RVT is the base flavour, with LVT and SLVT for timing, and SLVT stays at
