@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000    # ceiling: twice the planned 50,000 standard cells
+cells = 100000    # twice the first planned 50,000 standard cells; sign-off allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0
@@ -77,3 +77,9 @@ max = 72.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 120.0
+
+# OUTLINE
+# The bounding square of the L, fixed at RTL freeze: 231.12 um x 231.12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 53416.5
