@@ -71,9 +71,9 @@
       "+test=types +seed=3",
       "+test=extremes +seed=4",
       "+test=backpressure +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_ring +seed=7",
-      "+test=reset_both +seed=8",
+      "+test=reset_core,crossing_core +seed=6",
+      "+test=reset_ring,crossing_ring +seed=7",
+      "+test=reset_both,crossing_both +seed=8",
       "+test=ring +seed=9",
       "+test=stalls +seed=10",
       "+test=mixed +seed=11",

@@ -595,9 +595,34 @@ the output valids by ``rst_n`` acts at once.
      - the longer of the two
      - Both effects. Used at power-up.
 
-After ``rst_n`` rises, ``res_ready`` is high within 4 ``clk`` cycles when the
-engine is empty, and a beat may be offered in the first cycle. After
-``ring_rst_n`` rises, the node takes operations within 4 ``ring_clk`` cycles.
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A residual beat or a ring frame may be offered in the first cycle after its
+reset pin rises. The reset still acts at the first two edges of its clock
+after the rise, so the access is held off there and taken once the reset has
+ended. With both resets, each port follows its own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Edge after the pin rises
+     - Outcome
+   * - residual beat, after ``rst_n``
+     - 1st and 2nd ``clk`` edge
+     - not taken, ``res_ready`` is low
+   * - residual beat, after ``rst_n``
+     - 3rd or 4th ``clk`` edge
+     - taken at the first edge with ``res_ready`` high, which is the 4th at
+       the latest when the engine is empty; the beat starts a block
+   * - frame to the node, after ``ring_rst_n``
+     - 1st and 2nd ``ring_clk`` edge
+     - not taken; the frame comes back not done with its payload unchanged,
+       and the host repeats it
+   * - frame to the node, after ``ring_rst_n``
+     - 3rd ``ring_clk`` edge and later
+     - taken, because the holding FIFO is empty after the reset
 
 Scan
 ----

@@ -24,6 +24,7 @@ module rdoq_ring_host (
   bit     checking = 0;
   int     errors = 0;
   int     latency = 0;
+  bit     judge_results = 1;                // 0: read results are kept for the test to judge
   longint strobe_k = 0;
 
   int     frames_sent = 0;
@@ -39,6 +40,7 @@ module rdoq_ring_host (
   bit     slot_spaced [SLOTS];
   bit     slot_back [SLOTS];
   bit     slot_done [SLOTS];
+  logic [4:0][15:0] slot_got [SLOTS];      // payload as it came back
   int     next_id = 0;
   int     tx_queue [$];
   int     in_flight [$];
@@ -203,6 +205,21 @@ module rdoq_ring_host (
       if (!slot_done[ids[i] % SLOTS]) node_op(slot_frame[ids[i] % SLOTS]);
   endtask
 
+  function automatic bit done_of(int id);
+    return slot_done[id % SLOTS];
+  endfunction
+
+  function automatic logic [4:0][15:0] payload_of(int id);
+    return slot_got[id % SLOTS];
+  endfunction
+
+  // no repeats of writes taken so far
+  task automatic forget_taken();
+    redo.delete();
+    taken_frame.delete();
+    taken_k.delete();
+  endtask
+
   task automatic idle(int cycles);
     repeat (cycles) @(posedge ring_clk);
   endtask
@@ -284,6 +301,7 @@ module rdoq_ring_host (
     read_addr = f.addr;
     read_data = host_tables.read(f.kind, f.addr);
     read_k = k_in;
+    if (!judge_results) payload_mode = 1;
   endtask
 
   // The node's reset synchronizer lets the reset act from the third edge
@@ -307,6 +325,7 @@ module rdoq_ring_host (
     out_id = id;
     out_beat = 0;
     payload_mode = 0;
+    slot_got[id % SLOTS] = '0;
 
     if (latency == 0) begin
       latency = int'(k - k_in);
@@ -343,6 +362,7 @@ module rdoq_ring_host (
   task automatic payload_back(logic [15:0] d);
     int b = out_beat++;
     if (out_id < 0 || b > 4) return;
+    slot_got[out_id % SLOTS][b] = d;
     case (payload_mode)
       0: if (d !== payload_expect[b])
            fail($sformatf("frame %0d payload beat %0d is %h, sent %h", out_id, b, d, payload_expect[b]));

@@ -1089,13 +1089,277 @@ module rdoq_tb;
     wait_outputs();
   endtask
 
+  // CROSSING UNDER RESET
+
+  localparam int SWEEP_CYCLES = 270;         // clk cycles from three ring edges before the write's header
+  localparam int RESET_CORE = 0, RESET_RING = 1, RESET_BOTH = 2;
+
+  int sweep_from = 0;
+  int sweep_to = SWEEP_CYCLES - 1;
+  int sweep_offsets = 0;
+  int writes_refused = 0, writes_kept = 0, writes_dropped = 0;
+  int results_back = 0, results_cleared = 0;
+
+  function automatic logic [63:0] table_value(int kind, logic [63:0] unlike0, logic [63:0] unlike1);
+    logic [63:0] v;
+    do begin
+      v = rand64(S_TEST);
+      if (kind == KIND_CONFIG) v = 64'(v[15:0]);
+    end while (v == unlike0 || v == unlike1);
+    return v;
+  endfunction
+
+  // repeated until the node takes it
+  task automatic deliver(frame_t f, output int id);
+    int tries = 0;
+    do begin
+      u_host.submit(f, id);
+      u_host.wait_back(id);
+      if (++tries > 40) begin
+        fail($sformatf("kind %0d addr %h never taken", f.kind, f.addr));
+        return;
+      end
+    end while (!u_host.done_of(id));
+  endtask
+
+  // a read and the read frame that carries its result back
+  task automatic read_now(int kind, int addr, output logic [15:0] status, output logic [63:0] data);
+    int id;
+    logic [4:0][15:0] got;
+    deliver(make_frame(0, 0, kind, addr, '0), id);
+    deliver(make_frame(0, 0, KIND_CONFIG, 8'h30, '0), id);
+    u_host.idle(7);
+    got = u_host.payload_of(id);
+    status = got[0];
+    data = got[4:1];
+  endtask
+
+  task automatic pulse_reset(int which);
+    if (which != RESET_RING) rst_n = 1'b0;
+    if (which != RESET_CORE) ring_rst_n = 1'b0;
+    if (which == RESET_CORE) begin
+      repeat (8) @(posedge clk);
+      #(0.4 * period_ns);
+    end else begin
+      #(4 * ring_period_ns);
+    end
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // A write, a read of the same entry and the read frame that returns its result
+  // go to the node 8 ring cycles apart, and a reset of minimum length falls
+  // offset clk cycles after the third ring edge before the write's header.
+  // The earliest offsets let a ring reset act at the header itself.
+  task automatic sweep_offset(int which, int kind, int addr, int offset, inout logic [63:0] held);
+    string where;
+    frame_t w, r, c;
+    int id_w, id_r, id_c, id;
+    logic [63:0] d1 = table_value(kind, held, held);
+    logic [63:0] next = table_value(kind, held, d1);
+    logic [63:0] want;
+    logic [15:0] status, status_after;
+    logic [63:0] data, after;
+    real start, header_w, header_c, fall = 0.0, sent_w = 0.0;
+    bit done_w, done_r, may_drop;
+
+    w = make_frame(0, 1, kind, addr, d1);
+    r = make_frame(0, 0, kind, addr, '0);
+    c = make_frame(0, 0, KIND_CONFIG, 8'h30, '0);
+    u_host.idle(10);
+    @(posedge ring_clk);
+    #(0.2);
+    start = $realtime;
+    header_w = start - 0.2 + 3 * ring_period_ns;
+    header_c = header_w + 16 * ring_period_ns;
+    u_host.judge_results = 0;
+    fork
+      begin
+        repeat (2) @(posedge ring_clk);
+        #(0.2);
+        u_host.submit(w, id_w);
+        u_host.submit(r, id_r);
+        u_host.submit(c, id_c);
+        @(posedge ring_in_valid);
+        sent_w = $realtime;
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        #(0.3 * period_ns);
+        fall = $realtime;
+        pulse_reset(which);
+      end
+    join
+    u_host.wait_back(id_w);
+    u_host.wait_back(id_r);
+    u_host.wait_back(id_c);
+    u_host.idle(7);
+    u_host.forget_taken();
+
+    where = $sformatf("%s reset at clk offset %0d (%0.1f ns after the write's header), kind %0d",
+                      which == RESET_CORE ? "core" : which == RESET_RING ? "ring" : "both",
+                      offset, fall - header_w, kind);
+    if (sent_w - (header_w - ring_period_ns) > 1.5) fail($sformatf("%s: write sent late, at %0.1f ns", where, sent_w));
+    done_w = u_host.done_of(id_w);
+    done_r = u_host.done_of(id_r);
+    status = u_host.payload_of(id_c)[0];
+    data = u_host.payload_of(id_c)[4:1];
+    read_now(kind, addr, status_after, after);
+    u_host.judge_results = 1;
+
+    // the entry after the reset
+    may_drop = (which != RESET_CORE) && (fall - header_w <= 16.0 * ring_period_ns);
+    if (status_after !== {1'b1, 5'b0, 2'(kind), 8'(addr)})
+      fail($sformatf("%s: read after the reset returned status %h", where, status_after));
+    else if (!done_w && after !== held)
+      fail($sformatf("%s: write refused, yet the entry holds %h instead of %h", where, after, held));
+    else if (done_w && !may_drop && after !== d1)
+      fail($sformatf("%s: write taken, yet the entry holds %h instead of %h", where, after, d1));
+    else if (done_w && after !== d1 && after !== held)
+      fail($sformatf("%s: entry holds %h, neither the old %h nor the written %h", where, after, held, d1));
+
+    if (!done_w) writes_refused++;
+    else if (after === d1) writes_kept++;
+    else writes_dropped++;
+    if (status[15] === 1'b1 && status[9:0] === {2'(kind), 8'(addr)}) results_back++;
+    if (status[15] !== 1'b1) results_cleared++;
+
+    // the result that came back with the read frame after the read; a ring
+    // reset may drop the write, and the read then returns the old value
+    want = (may_drop || !done_w) ? after : d1;
+    if (status[15] !== 1'b1) begin
+      if (fall > header_c) fail($sformatf("%s: read result lost, status %h", where, status));
+    end else if (status[9:0] === {2'(kind), 8'(addr)}) begin
+      if (!done_r) fail($sformatf("%s: result of a refused read returned", where));
+      else if (data !== want) fail($sformatf("%s: read returned %h, then %h after the reset", where, data, after));
+    end else if (status[9:0] === {2'(KIND_CONFIG), 8'h30}) begin
+      if (done_r) fail($sformatf("%s: read taken, but the previous result returned", where));
+      if (data !== 64'(IDENTITY_WORD)) fail($sformatf("%s: previous result %h", where, data));
+    end else begin
+      fail($sformatf("%s: read status %h names another operation", where, status));
+    end
+
+    // the next write must win over any late repeat of this one
+    host_tables.write(kind, addr, after);
+    deliver(make_frame(0, 1, kind, addr, next), id);
+    held = next;
+    sweep_offsets++;
+  endtask
+
+  task automatic sweep(int which, int kind, int addr);
+    int          id;
+    logic [63:0] held = table_value(kind, '0, '0);
+    logic [15:0] status;
+    logic [63:0] data;
+    gap_pct = 0;
+    deliver(make_frame(0, 1, kind, addr, held), id);
+    read_now(kind, addr, status, data);
+    if (data !== held) fail($sformatf("entry holds %h before the sweep, written %h", data, held));
+    for (int offset = sweep_from; offset <= sweep_to; offset++) begin
+      sweep_offset(which, kind, addr, offset, held);
+      if (errors > 0 || u_host.errors > 0) return;
+    end
+    read_now(kind, addr, status, data);
+    if (data !== held) fail($sformatf("entry holds %h after the sweep, last written %h", data, held));
+  endtask
+
+  // FIRST CYCLE AFTER A RESET
+
+  // The beat is offered before the first clk edge after rst_n rises.
+  task automatic beat_after_reset();
+    int edges = 0;
+    @(posedge clk);
+    #(0.05 * period_ns);
+    rst_n = 1'b1;
+    last_progress = cycle;
+    send_queue.push_back(mixed_block(2, 0));
+    do begin
+      @(strobe);
+      edges++;
+    end while (!beat_accepted && edges < 8);
+    if (edges <= 2) fail($sformatf("beat taken at edge %0d after rst_n rose, while the reset still acts", edges));
+    else if (edges > 4) fail("beat offered in the first cycle after rst_n rose not taken within 4 cycles");
+    wait_outputs();
+  endtask
+
+  // The header is driven after ring_rst_n rises and sampled at edge at_edge.
+  task automatic frame_after_reset(bit with_core, int at_edge);
+    int id;
+    logic [63:0] d = table_value(KIND_CONFIG, 64'(host_tables.read(KIND_CONFIG, 8'h1A)), '0);
+    logic [15:0] status;
+    logic [63:0] data;
+    frame_t f = make_frame(0, 1, KIND_CONFIG, 8'h1A, d);
+    u_host.idle(10);
+    @(posedge ring_clk);
+    #(0.5);
+    ring_rst_n = 1'b0;
+    if (with_core) rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #(0.5);
+    ring_rst_n = 1'b1;
+    fork
+      if (with_core) beat_after_reset();
+      else send(mixed_block(2, 0));
+      begin
+        repeat (at_edge - 1) @(posedge ring_clk);
+        #(0.1);
+        u_host.submit(f, id);
+        u_host.wait_back(id);
+        if (at_edge <= 2 && u_host.done_of(id))
+          fail($sformatf("frame at ring edge %0d after ring_rst_n rose taken while the reset still acts", at_edge));
+        if (at_edge > 2 && !u_host.done_of(id))
+          fail($sformatf("frame at ring edge %0d after ring_rst_n rose not taken", at_edge));
+        if (!u_host.done_of(id)) u_host.write(KIND_CONFIG, 8'h1A, d);
+        u_host.idle(8);
+        read_now(KIND_CONFIG, 8'h1A, status, data);
+        if (data !== d) fail($sformatf("register 1A holds %h after the reset, written %h", data, d));
+      end
+    join
+    wait_outputs();
+  endtask
+
+  task automatic test_crossing(int which);
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    gap_pct = 0;
+    sweep(which, KIND_RATE, {2'b11, 6'd15});
+    sweep(which, KIND_CONFIG, 8'h1B);
+    if (which == RESET_CORE) begin
+      repeat (3) begin
+        @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        beat_after_reset();
+      end
+    end else begin
+      for (int at_edge = 1; at_edge <= 3; at_edge++) frame_after_reset(which == RESET_BOTH, at_edge);
+    end
+    $display("crossing: %0d reset offsets, clk cycles %0d to %0d; writes %0d refused, %0d kept, %0d dropped; read results %0d returned, %0d cleared",
+             sweep_offsets, sweep_from, sweep_to, writes_refused, writes_kept, writes_dropped, results_back, results_cleared);
+  endtask
+
   // MAIN
+
+  // +test takes one test or several with commas between them, run in order
+  string tests [$];
+
+  function automatic void split_tests();
+    int from = 0;
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test[k] == ",") begin
+        tests.push_back(test.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test));
     trace = $test$plusargs("trace");
     void'($value$plusargs("seed=%d", seed));
-    if (test != "workload" && test != "latency") ring_period_ns = 10.013;
+    void'($value$plusargs("sweep_from=%d", sweep_from));
+    void'($value$plusargs("sweep_to=%d", sweep_to));
+    split_tests();
+    if (tests[0] != "workload" && tests[0] != "latency") ring_period_ns = 10.013;
     seed_streams(seed);
 
     foreach (av1_steps[i]) av1_steps[i] = '0;
@@ -1107,14 +1371,14 @@ module rdoq_tb;
       $finish;
     end
 
-    if (test == "reset_both") reset_both_start();
+    if (tests[0] == "reset_both") reset_both_start();
     else begin
       power_up();
       load_tables();
       read_back_some(8);
     end
 
-    case (test)
+    foreach (tests[i]) case (tests[i])
       "workload":     test_workload();
       "latency":      test_latency();
       "types":        test_types();
@@ -1126,7 +1390,10 @@ module rdoq_tb;
       "ring":         test_ring();
       "stalls":       test_stalls();
       "mixed":        test_mixed();
-      default:        finish_fail({"unknown test ", test});
+      "crossing_core": test_crossing(RESET_CORE);
+      "crossing_ring": test_crossing(RESET_RING);
+      "crossing_both": test_crossing(RESET_BOTH);
+      default:        finish_fail({"unknown test ", tests[i]});
     endcase
 
     // nothing further may come out
