@@ -31,11 +31,15 @@ module rdoq_rate_xbar #(
 );
 
   localparam int PW = (NL > 1) ? $clog2(NL) : 1;
+  localparam int NP = 2 ** PW;    // lanes padded to the index range
+  localparam int AW = 8 * NP;
 
   logic [3:0]       bank_ce;
   logic [3:0]       bank_we;
   logic [7:0]       bank_addr [4];
   logic [63:0]      bank_rdata [4];
+  logic [NP-1:0]    req_padded;
+  logic [AW-1:0]    addr_padded;
   logic [PW-1:0]    rr_first;
   logic [PW-1:0]    rr_next;
   logic             rr_move;
@@ -54,6 +58,12 @@ module rdoq_rate_xbar #(
       end
     end
   end
+
+  // LANE PADDING
+  // The lane index can name 2^PW lanes. The lanes past NL are idle, so that
+  // synthesis sees no read past the end of the request vectors.
+  assign req_padded = NP'(rate_req);
+  assign addr_padded = AW'(rate_addr);
 
   // BANK ARBITRATION
   // Lanes are visited from rr_first on; each takes its own bank if still
@@ -101,18 +111,18 @@ module rdoq_rate_xbar #(
       end else begin
         lane = PW'(int'(rr_first) + k);
       end
-      want = rate_addr[8*lane +: 2];
-      if (rate_req[lane]) begin
+      want = addr_padded[8*lane +: 2];
+      if (req_padded[lane]) begin
         if (!taken[want]) begin
           rate_gnt[lane] = 1'b1;
           lane_bank[lane] = want;
           taken[want] = 1'b1;
-          bank_addr[want] = {1'b0, rate_addr[8*lane + 1], rate_addr[8*lane + 6 +: 2], rate_addr[8*lane + 2 +: 4]};
+          bank_addr[want] = {1'b0, addr_padded[8*lane + 1], addr_padded[8*lane + 6 +: 2], addr_padded[8*lane + 2 +: 4]};
         end else if (!taken[want ^ 2'd2]) begin
           rate_gnt[lane] = 1'b1;
           lane_bank[lane] = want ^ 2'd2;
           taken[want ^ 2'd2] = 1'b1;
-          bank_addr[want ^ 2'd2] = {1'b0, rate_addr[8*lane + 1], rate_addr[8*lane + 6 +: 2], rate_addr[8*lane + 2 +: 4]};
+          bank_addr[want ^ 2'd2] = {1'b0, addr_padded[8*lane + 1], addr_padded[8*lane + 6 +: 2], addr_padded[8*lane + 2 +: 4]};
         end else if (!lost) begin
           lost = 1'b1;
           rr_move = 1'b1;
