@@ -79,4 +79,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # SYNTHESIS
 [[retimed]]
 registers = ["lane_beat_*", "lane_blk_*", "lane_step_*"]
-reason = "the corner stage holds the same values for both far lanes, and synthesis joins its registers; the equivalence check of the placed netlist proves the join from reset"
+reason = "the rtl check pairs registers from free start values and leaves the far lanes behind the corner stage unpaired (2,108 registers differ without this entry); each far lane keeps its own stage registers, and the equivalence check of the placed netlist proves them from reset"
