@@ -39,6 +39,14 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO  = 1.08 1.08
 
+# PARASITICS
+# The tree step and global route, whose repairs set the final slack, estimate
+# wires with values fitted to sign-off's extraction (flow/rc.tcl, sourced by
+# flow/cts.tcl and flow/global_route.tcl). Placement keeps the platform's
+# values, with which the signed-off layout was placed. The one trial that
+# placed with the fitted values overflowed global route by one track on M3.
+export WIRE_RC_TCL = $(hooks)rc.tcl
+
 # ROUTING LAYERS
 # Signals and clock leaves take M2 to M7, and clock trunks M6 and M7, below
 # the grid's M8 and M9.
@@ -62,10 +70,12 @@ export TREE_SDC_FILE         := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL $(CTS_TOOL_ARGS)
-# Sign-off's extraction read hold at FF some 6 ps worse than the flow's own
-# at an input port (res_qidx[4], -0.9 ps against the flow's margin of 5 ps).
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# With the fitted wire values, the global-route estimate still read hold at
+# FF up to 13 ps better than sign-off's extraction over the 500 most critical
+# endpoints, and setup at SS up to 8 ps better (99th percentile 7 ps), so the
+# repairs aim that far above zero (runs/correlation.rst).
+export HOLD_SLACK_MARGIN      = 13
+export SETUP_SLACK_MARGIN     = 8
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(hooks)global_route.tcl

@@ -1,7 +1,5 @@
-# CLOCK WIRES
-# The platform estimates clock wires at about 51 ohm/um, while the tree runs
-# on M5 and above at about 19, so the tree is built against M5's values.
-set_wire_rc -clock -layer M5
+# WIRE VALUES
+source $::env(WIRE_RC_TCL)
 
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well

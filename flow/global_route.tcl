@@ -1,3 +1,7 @@
+# WIRE VALUES
+# The repairs after global route estimate with the fitted values too.
+source $::env(WIRE_RC_TCL)
+
 # LAYER ADJUSTMENT
 # The macros obstruct M1 to M4, so over them M6 is the only horizontal layer,
 # and the via stacks on the macros' M4 supply pins take some of its tracks.
