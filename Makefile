@@ -137,7 +137,7 @@ $(WORK_HOME)/place.done: $(HASHES)/place $(WORK_HOME)/floorplan.done
 # CLOCK TREE
 # The tree and its repair, then the clock figures at both corners from the
 # tree's DEF (reports/clock_cts_*.txt and macro_clock.rst).
-CTS_HOOKS := flow/cts.tcl flow/cts_post.tcl
+CTS_HOOKS := flow/cts.tcl flow/cts_post.tcl flow/rc.tcl
 FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
 $(HASHES)/cts: $(HASHES)/place FORCE
@@ -319,13 +319,15 @@ ci:
 .PHONY: four-state ci ci-function ci-layout
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks of what it does not measure: the shift simulation
-# through every chain of the final netlist, the four-state bench runs, the
-# clock targets on sign-off's parasitics (insertion, skew, port registers,
-# hold-buffer area, SLVT share) and the floorplan rules on the final layout
-# (utilization, the L and its pin edges, macros, routing layers). Every part
-# runs, and the target fails if any of them fails.
+# Every level from a clean checkout to GDS and the hand-off views, then the
+# sign-off command and the project's own checks of what it does not measure:
+# the shift simulation through every chain of the final netlist, the
+# four-state bench runs, the clock targets on sign-off's parasitics
+# (insertion, skew, port registers, hold-buffer area, SLVT share), the
+# floorplan rules on the final layout (utilization, the L and its pin edges,
+# macros, routing layers), the abstract's pins and notch, the Liberty models
+# against flat timing, and the path classes. Every part runs, and the target
+# fails if any of them fails.
 CHAIN_REPORT := $(WORK_HOME)/reports/asap7/$(DESIGN)/base/scan_chains.tsv
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
 # Extra options of the sign-off command, such as --record to write runs/signoff.csv.
@@ -375,14 +377,36 @@ check-floorplan-final-selftest: $(WORK_HOME)/final.done
 
 signoff: $(WORK_HOME)/final.done
 	@status=0; failed=; \
+	$(MAKE) --no-print-directory -j 3 handoff || { status=1; failed="$$failed handoff"; }; \
 	$(MAKE) --no-print-directory scan-shift || { status=1; failed="$$failed scan-shift"; }; \
 	$(MAKE) --no-print-directory four-state || { status=1; failed="$$failed four-state"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
-	$(MAKE) --no-print-directory clock-check || { status=1; failed="$$failed clock-check"; }; \
-	$(MAKE) --no-print-directory clock-check-selftest || { status=1; failed="$$failed clock-check-selftest"; }; \
-	$(MAKE) --no-print-directory check-floorplan-final || { status=1; failed="$$failed check-floorplan-final"; }; \
-	$(MAKE) --no-print-directory check-floorplan-final-selftest || { status=1; failed="$$failed check-floorplan-final-selftest"; }; \
+	for part in clock-check clock-check-selftest check-floorplan-final check-floorplan-final-selftest \
+		handoff-abstract-check handoff-abstract-selftest handoff-liberty-check handoff-liberty-selftest \
+		path-classes path-classes-selftest; do \
+		$(MAKE) --no-print-directory -j 3 $$part || { status=1; failed="$$failed $$part"; }; done; \
 	if [ $$status = 0 ]; then echo "make signoff: every part passed"; \
 	else echo "make signoff: failed:$$failed"; fi; exit $$status
 
 .PHONY: scan-shift clock-check clock-check-selftest check-floorplan-final check-floorplan-final-selftest signoff
+
+# HAND-OFF VIEWS
+# make handoff writes every view of the final layout into $(WORK_HOME)/handoff:
+# the database, DEF, GDS and netlist, the abstract, one SPEF and one Liberty
+# model a corner, one SDC a mode and the macro clock table. The small text
+# views are committed in views/ (make views copies them), and sign-off
+# compares them with the ones just built.
+include mk/abstract.mk
+include mk/handoff.mk
+include mk/paths.mk
+include mk/correlation.mk
+
+handoff: handoff-timing
+
+VIEWS := $(ABSTRACT) $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_LIB,$(corner))) $(HANDOFF)/macro_clock.txt
+
+views: handoff
+	@mkdir -p views
+	cp $(VIEWS) views/
+
+.PHONY: views

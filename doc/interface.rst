@@ -124,6 +124,65 @@ edge where ``valid`` and ``ready`` are both high.
 by ``rst_n`` without waiting for a clock edge, so no transfer takes place at
 any edge where ``rst_n`` is low.
 
+Pin placement
+~~~~~~~~~~~~~
+
+The outline is the 231.12 um bounding square less its north-east quarter
+(115.56 um x 115.56 um), the notch, where the pipe places reconstruction. The
+LEF abstract has the size of the bounding square and obstructs the notch on
+every routing and cut layer. Each interface has its own stretch of the L's
+edge, with the bits of a bus in ascending order. Pins on edges facing west or
+east are on M4 and M6, pins on edges facing north or south on M5 and M7, and
+neighbouring pins on an edge alternate between its two layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``res_*``
+     - west edge
+     - M4, M6
+   * - ``dec_*``
+     - west edge
+     - M4, M6
+   * - ``lvl_*``
+     - south edge under the corner square
+     - M5, M7
+   * - ``coef_*``
+     - notch's west edge
+     - M4, M6
+   * - ``coef_*``
+     - notch's south edge
+     - M5, M7
+   * - ``ring_in_*``, ``ring_out_*``
+     - north edge of the west leg
+     - M5, M7
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - north edge of the west leg
+     - M5, M7
+   * - ``scan_*``
+     - north edge of the west leg
+     - M5, M7
+   * - ``VDD``, ``VSS``
+     - straps over the L
+     - M9
+
+- Residual and decision pins take the corner square's part of the west edge,
+  residual pins to the south.
+- Level pins take the east half of the south edge under the corner square,
+  next to the output stage.
+- Coefficient pins start at the inner corner. ``coef_valid``, ``coef_ready``,
+  ``coef_last`` and ``coef_data[38:0]`` run north along the notch's west edge,
+  and ``coef_data[79:39]`` run east along its south edge. These pins stand two
+  track pitches of their layer inside the L, clear of the notch's obstruction.
+- On the north edge of the west leg ``ring_clk`` is the westmost pin and
+  ``clk`` the eastmost, nearest the middle of the L.
+- The supply pins are the block's north-south M9 straps, 0.56 um wide. They
+  run the full height of the west leg and end 0.5 um short of the notch in
+  the south leg.
+
 Residual blocks
 ---------------
 

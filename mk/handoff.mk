@@ -1,0 +1,204 @@
+# HAND-OFF VIEWS
+#   handoff-timing          the routed database, DEF and GDS, the final netlist, one SPEF and one
+#                           Liberty model a corner, one SDC a mode and the macro clock table,
+#                           all into $(BUILD_DIR)/handoff
+#   handoff-spef-compare    the hand-off SPEF against sign-off's (SPEF_REFERENCE)
+#   handoff-liberty-check   each corner's model at a small top against the flat netlist and SPEF
+#   handoff-liberty-selftest  the check must refuse a model with one arc spoiled
+# Each timing session holds one corner and one thread; make -j 3 runs the
+# corners side by side.
+HANDOFF         := $(WORK_HOME)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_CHECK   := $(HANDOFF_WORK)/check
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_SDC      = $(HANDOFF)/sdc/$(DESIGN)_$(1).sdc
+HANDOFF_LIB      = $(HANDOFF)/lib/$(DESIGN)_$(1).lib
+HANDOFF_SPEF     = $(HANDOFF)/spef/$(DESIGN)_$(1).spef
+SPEF_REFERENCE  ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+
+# Via resistances in ohms a cut, as sign-off's extraction sets them: the
+# technology LEF gives none.
+CUT_RESISTANCE := V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+.PHONY: handoff-timing handoff-layout handoff-spef handoff-sdc handoff-liberty handoff-macro-clock \
+	handoff-spef-compare handoff-liberty-check handoff-liberty-selftest
+
+handoff-timing: handoff-layout handoff-spef handoff-sdc handoff-liberty handoff-macro-clock
+handoff-layout: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v
+handoff-spef: $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner)))
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_SDC,$(mode)))
+handoff-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_LIB,$(corner)))
+handoff-macro-clock: $(HANDOFF)/macro_clock.txt
+
+# LAYOUT AND NETLIST
+# Copies of the signed-off layout and the final netlist with scan.
+$(HANDOFF)/$(DESIGN).odb: $(WORK_HOME)/final.done
+	@mkdir -p $(dir $@)
+	cp $(RESULTS)/6_final.odb $@
+
+$(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/$(DESIGN).%: $(WORK_HOME)/final.done
+	@mkdir -p $(dir $@)
+	cp $(FINAL_DIR)/$(DESIGN).$* $@
+
+$(HANDOFF)/$(DESIGN).v: $(WORK_HOME)/final.done
+	@mkdir -p $(dir $@)
+	cp $(RESULTS)/6_final.v $@
+
+# PARASITICS
+# Extracted from the final DEF as sign-off extracts it. The rules hold one
+# model, so the three corners get the same file; its date is cleared so that
+# the text repeats.
+$(HANDOFF_WORK)/$(DESIGN).spef: $(WORK_HOME)/final.done scripts/extract_spef.tcl
+	@mkdir -p $(dir $@)
+	EXTRACT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$(FINAL_DIR)/$(DESIGN).def EXTRACT_CUTS="$(CUT_RESISTANCE)" \
+		EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$@.new \
+		$(OPENROAD) -exit -no_init -threads 1 scripts/extract_spef.tcl > $(HANDOFF_WORK)/extract.log 2>&1 || \
+		{ tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	sed -i '3s/^\*DATE .*/*DATE ""/' $@.new
+	mv $@.new $@
+
+$(HANDOFF)/spef/$(DESIGN)_%.spef: $(HANDOFF_WORK)/$(DESIGN).spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+handoff-spef-compare: $(call HANDOFF_SPEF,SS)
+	@test -f $(SPEF_REFERENCE) || { echo "FAIL handoff-spef-compare: no $(SPEF_REFERENCE)"; exit 1; }
+	python3 scripts/spef_compare.py $< $(SPEF_REFERENCE)
+
+# LIBRARIES
+# Run-time copies of the sequential libraries without the clock gates' 'when'
+# conditions, as sign-off reads them: with them, a gate whose enable is tied
+# high passes no edge and its registers go untimed.
+corner_libs = $(foreach lib,$(subst _SS_,_$(1)_,$(SYNTH_LIBS)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_WORK)/lib/$(notdir $(lib)),$(lib)))
+
+$(HANDOFF_WORK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/' $< > $@.new
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $<) -gt 0 || { echo "Error: no clock gate condition in $<"; exit 1; }
+	mv $@.new $@
+
+# CONSTRAINTS
+# The timer reads each mode's SDC on the netlist before the tree is known and
+# writes it back flat; handoff_sdc.py then drops the driving cells, which
+# the model would count into every arc, and names the reference register.
+$(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(WORK_HOME)/final.done constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(dir $@)
+	HANDOFF_LIBS="$(SYNTH_LIBS)" HANDOFF_NETLIST=$(RESULTS)/6_final.v HANDOFF_TOP=$(DESIGN) \
+		HANDOFF_SDC=constraints/$(DESIGN)_$*.sdc HANDOFF_OUT=$@.new \
+		$(STA) -no_init -exit -threads 1 scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || \
+		{ tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_WORK)/$(DESIGN)_%.nodrive.sdc: $(HANDOFF_WORK)/$(DESIGN)_%.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/$(DESIGN)_%.sdc scripts/handoff_sdc.py \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/arrivals.tsv)
+	@mkdir -p $(dir $@)
+	python3 scripts/handoff_sdc.py $< constraints/$(DESIGN)_$*.sdc $@ \
+		--arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/arrivals.tsv)
+
+# CORNER SESSIONS
+# Each corner's model, its register clock arrivals and, at SS and FF, the
+# macro clock rows, in a session that loads that corner alone.
+corner_session = HANDOFF_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN).def \
+	HANDOFF_LIBS="$(call corner_libs,$(1))" HANDOFF_SPEF=$(call HANDOFF_SPEF,$(1)) HANDOFF_CORNER=$(1) \
+	SIGNOFF_HOME=$(SIGNOFF_HOME) $(OPENROAD) -exit -no_init -threads 1 scripts/handoff_corner.tcl
+
+define corner_rules
+$(HANDOFF_WORK)/$(1)/corner.done: $(call HANDOFF_SPEF,$(1)) $(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc \
+		scripts/handoff_corner.tcl $(call corner_libs,$(1))
+$(HANDOFF_CHECK)/$(1)/flat.done: $(call HANDOFF_SPEF,$(1)) $(call HANDOFF_SDC,func) \
+		scripts/handoff_corner.tcl $(call corner_libs,$(1))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_rules,$(corner))))
+
+$(HANDOFF_WORK)/%/corner.done:
+	@mkdir -p $(dir $@)
+	rm -f $@
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc HANDOFF_MODEL=$(dir $@)model.lib \
+		HANDOFF_ARRIVALS=$(dir $@)arrivals.tsv $(if $(filter SS FF,$*),HANDOFF_MACROS=$(dir $@)macros.tsv) \
+		$(call corner_session,$*) > $(dir $@)corner.log 2>&1 || { tail -20 $(dir $@)corner.log; exit 1; }
+	touch $@
+
+$(HANDOFF_WORK)/%/arrivals.tsv $(HANDOFF_WORK)/%/model.lib: $(HANDOFF_WORK)/%/corner.done ;
+$(HANDOFF_WORK)/%/macros.tsv: $(HANDOFF_WORK)/%/corner.done ;
+
+# The model's first comment names its target; nothing in it names a date or
+# a path.
+$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_WORK)/%/model.lib
+	@mkdir -p $(dir $@)
+	{ echo "/* Written by make handoff (handoff-timing): $(DESIGN) at $*, from the final layout and its SPEF */"; \
+		cat $<; } > $@.new
+	@if grep -n '/work/\|/var/\|/tmp/' $@.new; then echo "Error: a path in $@"; exit 1; fi
+	mv $@.new $@
+
+$(HANDOFF)/macro_clock.txt: $(HANDOFF_WORK)/SS/macros.tsv $(HANDOFF_WORK)/FF/macros.tsv scripts/handoff_macro_table.py
+	python3 scripts/handoff_macro_table.py handoff-timing $@ \
+		SS=$(HANDOFF_WORK)/SS/macros.tsv FF=$(HANDOFF_WORK)/FF/macros.tsv
+
+# LIBERTY CHECK
+# Each corner's model stands as one cell in a top with the block's own ports
+# and the hand-off SDC of the functional mode, its reference registers
+# replaced by their clock arrivals in the flat timing. Every port's setup and
+# hold slack must agree with the flat netlist's and SPEF's. The model holds
+# no derate, so both sides are compared without one; the figures with
+# sign-off's derates are reported beside them.
+# Input checks come from the same search as the flat timing and agree to
+# rounding. An output's clock-to-output arc is one max delay, its driving cell
+# evaluated again on a lumped load, which is judged for hold too: at this
+# layout that moved output slacks by up to 14.5 ps either way, hence the
+# wider output tolerance. A model with the wrong corner's delays is off by
+# 100 ps and more.
+LIBERTY_TOLERANCE        ?= 2
+LIBERTY_OUTPUT_TOLERANCE ?= 20
+
+$(HANDOFF_CHECK)/%/flat.done:
+	@mkdir -p $(dir $@)
+	rm -f $@
+	HANDOFF_SDC=$(call HANDOFF_SDC,func) HANDOFF_PORTS=$(dir $@)ports.tsv HANDOFF_REFERENCES=$(dir $@)references.tsv \
+		HANDOFF_PORTS_UNDERATED=$(dir $@)ports_underated.tsv HANDOFF_REFERENCES_UNDERATED=$(dir $@)references_underated.tsv \
+		$(call corner_session,$*) > $(dir $@)flat.log 2>&1 || { tail -20 $(dir $@)flat.log; exit 1; }
+	touch $@
+
+# A model, a flat folder and the corner: the table of both derate settings,
+# failing on the underated one.
+liberty_check = (for derate in 0 1; do \
+	suffix=$$([ $$derate = 1 ] || echo _underated); \
+	env CHECK_MODEL=$(1) CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_SDC=$(call HANDOFF_SDC,func) \
+	CHECK_REFERENCES=$(2)/references$$suffix.tsv CHECK_FLAT=$(2)/ports$$suffix.tsv CHECK_CORNER=$(3) \
+	CHECK_DERATE=$$derate $$([ $$derate = 1 ] || echo CHECK_TOLERANCE=$(LIBERTY_TOLERANCE) \
+	CHECK_OUTPUT_TOLERANCE=$(LIBERTY_OUTPUT_TOLERANCE)) \
+	CHECK_WORK=$(dir $(1)) CHECK_REPORT=$(dir $(1))table$$suffix.txt \
+	$(STA) -no_init -exit -threads 1 scripts/handoff_liberty_check.tcl || exit 1; done)
+
+$(HANDOFF_CHECK)/%/check.done: $(HANDOFF_CHECK)/%/flat.done $(call HANDOFF_LIB,%) scripts/handoff_liberty_check.tcl
+	rm -f $@
+	@mkdir -p $(HANDOFF_CHECK)/$*/model
+	cp $(call HANDOFF_LIB,$*) $(HANDOFF_CHECK)/$*/model/$(DESIGN).lib
+	@$(call liberty_check,$(HANDOFF_CHECK)/$*/model/$(DESIGN).lib,$(HANDOFF_CHECK)/$*,$*) \
+		> $(HANDOFF_CHECK)/$*/check.log 2>&1; status=$$?; grep -v '^Warning' $(HANDOFF_CHECK)/$*/check.log; exit $$status
+	touch $@
+
+handoff-liberty-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner)/check.done)
+
+# A copy of the SS model with the clock-to-output of coef_last raised by
+# 50 ps must fail the check on that port, for setup and hold.
+handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
+	@mkdir -p $(HANDOFF_CHECK)/selftest
+	python3 scripts/spoil_liberty.py $(call HANDOFF_LIB,SS) $(HANDOFF_CHECK)/selftest/$(DESIGN).lib coef_last 50
+	@if $(call liberty_check,$(HANDOFF_CHECK)/selftest/$(DESIGN).lib,$(HANDOFF_CHECK)/SS,SS) \
+		> $(HANDOFF_CHECK)/selftest/check.log 2>&1; then \
+		echo "FAIL: the Liberty check passed a spoiled model"; exit 1; fi
+	@grep -q "^  coef_last max: model" $(HANDOFF_CHECK)/selftest/check.log && \
+		grep -q "^  coef_last min: model" $(HANDOFF_CHECK)/selftest/check.log && \
+		grep -q "^FAIL handoff-liberty-check SS: 2 port slacks differ by more than the tolerance" $(HANDOFF_CHECK)/selftest/check.log || \
+		{ grep -v '^Warning' $(HANDOFF_CHECK)/selftest/check.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@grep "^  coef_last\|^FAIL" $(HANDOFF_CHECK)/selftest/check.log
+	@echo "PASS: the Liberty check refused the spoiled model"
+
+# The corner sessions' and the SDC reader's outputs stay for inspection.
+.SECONDARY: $(HANDOFF_WORK)/$(DESIGN).spef \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(DESIGN)_$(mode).sdc $(HANDOFF_WORK)/$(DESIGN)_$(mode).nodrive.sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/$(corner)/,model.lib arrivals.tsv macros.tsv))
