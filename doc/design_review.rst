@@ -71,7 +71,10 @@ named by their ``+test`` argument.
        pin. Ring operations wait through a core reset, and the done bit tells
        the host what was taken.
      - ``reset_core`` (reset at several points within a cycle, ring writes
-       during a core reset)
+       during a core reset); ``crossing_core``, ``crossing_ring`` and
+       ``crossing_both`` (a reset at each cycle of a ring write, read and
+       result return, each operation done once or not at all, and the first
+       access after each reset)
    * - R8
      - A gated group's clock gate closes at the first reset edge, its flops
        keep random values, and ``dec_valid`` can be unknown after reset.
@@ -136,7 +139,8 @@ named by their ``+test`` argument.
      - Operations are acknowledged only when performed, the acknowledge is
        kept through a core reset, and read results carry a valid bit and their
        kind and address.
-     - ``reset_core`` (ring writes and reads around a core reset)
+     - ``reset_core`` (ring writes and reads around a core reset);
+       ``crossing_core`` (a core reset at every cycle of the operation)
    * - S5
      - A node released from ring reset in the middle of another node's frame
        takes payload as a header, writes a wrong word and stays misaligned.

@@ -45,7 +45,7 @@ carries the detour and layer mix of routed nets. The report lands in
 
 ``make rc-compare-selftest`` must see the script fail on a copy of the
 extraction with every tenth line of its name map dropped. It did on the
-reference copy and on trial ``h5b``. The script also fails on a missing input,
+reference copy and on trial ``rc2``. The script also fails on a missing input,
 on too few matched nets or endpoints, on a non-positive fitted value, and on
 an estimate SPEF whose instance numbering does not match the database.
 
@@ -59,24 +59,24 @@ Runs
      - Layout
      - Wire values
      - Sign-off
-   * - ``h5_before``
+   * - ``rc-before``
      - the signed-off layout (copied into the folder)
      - platform ``setRC.tcl``, clock wires at M5's values
      - the layout's own sign-off run
-   * - ``h5_refcal``
+   * - ``rc-refit``
      - the same layout
      - ``flow/rc.tcl``, estimates only
      - the same
-   * - ``h5``
+   * - ``rc1``
      - trial, fitted values from the floorplan on, fitted clock value,
        margins 13/8 ps
      - ``flow/rc.tcl`` (first version)
      - not reached: global route overflowed by one track on M3
-   * - ``h5b``
+   * - ``rc2``
      - trial, fitted values from the tree step on, clock wires at M5's
        values, margins 13/8 ps
      - ``flow/rc.tcl``
-     - ``build/signoff/h5b``, ``--only slack,clocks,electrical,routing``
+     - ``build/signoff/rc2``, ``--only slack,clocks,electrical,routing``
 
 Both trials were synthesized from the RTL at ``43f60e7``, and the netlist
 equals the signed-off one.
@@ -88,7 +88,7 @@ The global-route estimate put 12% more capacitance on signal nets and 28%
 more on clock nets than the extraction. The placement estimate read less
 resistance than extracted (0.82 for data nets) and more capacitance.
 
-.. list-table:: Estimate over extraction on the signed-off layout (``h5_before``), summed over each class
+.. list-table:: Estimate over extraction on the signed-off layout (``rc-before``), summed over each class
    :header-rows: 1
 
    * - Class
@@ -123,7 +123,7 @@ Per layer, the platform's capacitance lay 10 to 16% above the fit on M2 to
 M6 and 2% above on M7. Resistance matched within about 2% on M5 to M7 and lay 11 to
 48% above the fit on M2 to M4.
 
-.. list-table:: Layer fit on 72,083 data and hold nets (``h5_before``); median error 14.9% for C and 0.5% for R
+.. list-table:: Layer fit on 72,083 data and hold nets (``rc-before``); median error 14.9% for C and 0.5% for R
    :header-rows: 1
 
    * - Layer
@@ -192,25 +192,25 @@ placement estimates is 30.4 ohm and 0.157 fF per um (platform 32.3 and
 ``LAYER_PARASITICS_FILE``, not ``SET_RC_TCL``, and the platform overwrites
 ``SET_RC_TCL`` in any case.
 
-Two choices came from trial ``h5``, which took the values from the floorplan
+Two choices came from trial ``rc1``, which took the values from the floorplan
 on and used the fitted clock value (24.8 ohm and 0.142 fF per um):
 
 - Its tree came out about 30 ps later than the reference's (mean arrival
-  315.6 ps against 289.1 ps in ``clock_cts_slow.txt``). Trial ``h5b``, with
+  315.6 ps against 289.1 ps in ``clock_cts_slow.txt``). Trial ``rc2``, with
   the platform's M5 values for clock wires, gave 287.8 ps. Clock wires
   therefore keep those values, which already matched the extracted insertion
   within 6 ps.
 - Its global route overflowed by one track on M3 and the make target
-  stopped. Placement keeps the platform's values in ``h5b``. Note that
+  stopped. Placement keeps the platform's values in ``rc2``. Note that
   placement did not reproduce the reference's either way (legalized HPWL
-  645,674 um in the reference, 655,611 um in ``h5b``), so part of the
+  645,674 um in the reference, 655,611 um in ``rc2``), so part of the
   overflow may be run-to-run variation.
 
 ``flow/final_report.tcl`` now sets sign-off's cut resistances on the
 technology's cut layers before the flow's own extraction, as the LEF gives
 them none.
 
-With the fitted values on the signed-off layout (``h5_refcal``), the
+With the fitted values on the signed-off layout (``rc-refit``), the
 global-route estimate came within 1% of the extracted capacitance on data
 and hold nets. Against the 500 most critical endpoints the estimate still
 read setup at SS up to 8.1 ps better than the extraction (99th percentile
@@ -223,19 +223,19 @@ from ``scan_in[59]``, SRAM ``addr_in`` and ``wd_in``). Their launch follows
 the clock's mean arrival, so the difference there comes from clock arrival
 and not from the wire values.
 
-After: trial h5b
+After: trial rc2
 ----------------
 
 The trial passed global route without overflow and routed with no markers.
-Sign-off (``build/signoff/h5b``, slack, clocks, electrical, routing) passed
+Sign-off (``build/signoff/rc2``, slack, clocks, electrical, routing) passed
 all four groups: setup at SS +16.9 ps and hold at FF +10.2 ps.
 
 .. list-table:: Global-route estimate over extraction, summed over each class
    :header-rows: 1
 
    * - Class
-     - C before (``h5_before``)
-     - C after (``h5b``)
+     - C before (``rc-before``)
+     - C after (``rc2``)
      - R before
      - R after
    * - clock
@@ -311,19 +311,19 @@ The margins have a cost. Hold buffers rose from 3,303 to 4,164 (340 um2,
 2.1% of cell area) and SLVT cells from 13.6% to 20.1%, while total cell area
 grew 0.4% (``clock_route_slow.txt`` of each run). On sign-off's parasitics the
 trial's clock reads 300.7 ps of insertion and 41.0 ps of skew at SS, from
-``scripts/clock_report.tcl`` run by hand on ``h5b``.
+``scripts/clock_report.tcl`` run by hand on ``rc2``.
 
 Open items
 ----------
 
-- The full sign-off and ``make signoff`` were not run on ``h5b``, so DRC,
+- The full sign-off and ``make signoff`` were not run on ``rc2``, so DRC,
   LVS, equivalence, the scan shift and the floorplan rules are unchecked.
-- The fit comes from one layout. The trial's own fit (``h5b``) agrees on
+- The fit comes from one layout. The trial's own fit (``rc2``) agrees on
   resistance within 1%, but its capacitance differs by up to 9% on M3 and 5%
   on M2 and M7.
 - Placement still estimates with the platform's values. Whether the fitted
   values can serve there without overflow was tried only once.
-- The margins cover the largest optimism seen on one layout. ``h5b`` showed
+- The margins cover the largest optimism seen on one layout. ``rc2`` showed
   setup optimism up to 18 ps on single endpoints at global route, which the
   setup margin of 8 ps does not cover. Sign-off passed all the same, as no
   endpoint fell below +16.6 ps in the extraction.
