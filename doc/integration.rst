@@ -1,62 +1,146 @@
 Integration notes
 =================
 
-These notes are for placing Darjeeling-RDOQ in an encoder pipe. The ports and
-their behaviour are in the interface note, and the build in the
-specification.
+These notes are for placing Darjeeling-RDOQ in an encoder pipe. The block is
+routed and signed off as one flat level in an L, the 231.12 um bounding
+square less its north-east quarter. The ports and their behaviour are in the
+interface note, and the build in the specification. Figures below come from
+the closure run (``make signoff`` from a clean checkout of ``34a81da``, ``runs/closure.rst``) unless another run is named.
 
 Views
 -----
 
-The pipe floorplan and the top-level timing take these views of the routed
-database. The design is placed but not yet routed, so none of them is built
-yet; ``make handoff`` will write them:
+``make handoff`` writes every view from the final layout into
+``build/rdoq/handoff``. The small text views are also committed in
+``views/``, and sign-off compares them with the ones just built. The large
+ones are built only.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - layout
-     - ``build/rdoq/handoff/rdoq.gds``
-   * - abstract, pins placed, the L outline with the notch as an obstruction
-     - ``build/rdoq/handoff/rdoq.lef``
-   * - timing, one file per corner
-     - ``build/rdoq/handoff/rdoq_<corner>.lib``
-   * - netlist
-     - ``build/rdoq/handoff/rdoq.v``
-   * - parasitics
-     - ``build/rdoq/handoff/rdoq_<corner>.spef``
-   * - constraints, one file per mode
-     - ``constraints/rdoq_func.sdc``, ``constraints/rdoq_shift.sdc``
-   * - macro clock arrivals against their neighbouring flops
-     - ``build/rdoq/handoff/macro_clock.rst``
+     - Size
+   * - routed database, DEF and GDS
+     - ``rdoq.odb``, ``rdoq.def``, ``rdoq.gds``
+     - 254.5, 152.7 and 164.9 MB
+   * - netlist with scan
+     - ``rdoq.v``
+     - 14.9 MB
+   * - abstract
+     - ``rdoq.lef`` (``views/rdoq.lef``)
+     - 99 kB
+   * - timing, one model a corner
+     - ``lib/rdoq_SS.lib``, ``_TT``, ``_FF`` (``views/``)
+     - 346 kB each
+   * - parasitics, one file a corner
+     - ``spef/rdoq_SS.spef``, ``_TT``, ``_FF``
+     - 207.4 MB each
+   * - constraints, one file a mode
+     - ``sdc/rdoq_func.sdc``, ``sdc/rdoq_shift.sdc``
+     - 0.2 MB each
+   * - macro clock arrivals against their flops
+     - ``macro_clock.txt`` (``views/``)
+     - 4 kB
 
-Each timing view is written in a session that loads only its own corner.
+The kit has one extraction rule set, so the three SPEF files are equal. Each
+Liberty model is written in a session that loads only its own corner, from
+the functional constraints without ``set_driving_cell``. The models carry the
+ports' setup, hold and clock-to-output arcs against ``clk`` and ``ring_clk``
+and the clock pins' capacitance (``clk`` 1.3 to 1.6 fF, ``ring_clk`` 10.5 to
+10.8 fF). They hold no on-chip variation derate, so the top must apply its
+own. The hand-off SDC is the committed SDC as sign-off reads it, written out
+flat with numbers, and it names the reference register whose clock arrival
+stands for the mean.
+
+``make handoff-liberty-check`` times each model in a small top and compares
+every port's slack with the flat netlist and SPEF at the same corner. Inputs
+agree within 0.01 ps. Outputs differ by up to 15.2 ps (``res_ready`` hold at SS), because the model holds
+one clock-to-output delay for both setup and hold, so the top should keep
+15 ps of margin on output hold.
 
 Placement in the pipe
 ---------------------
 
-The block's outline is the bounding square less its north-east quarter. The
-abstract covers the quarter with an obstruction on every layer, so
-reconstruction can be placed there. The coefficient pins stand on the notch's
-west and south edges, the level pins on the south edge under the corner
-square, residual and decision pins on the west edge, and ring, clocks, resets
-and scan on the north edge of the west leg. The supply pins are the M9 straps.
-Signals use M1 to M7 inside the block.
+The abstract's size is the bounding square, with the north-east quarter
+obstructed on every routing and cut layer and M1 to M8 obstructed over the
+L, so that the pipe places reconstruction in the notch. The pins are placed
+as the interface note's pin table gives them: coefficients on the notch's
+west and south edges, levels on the south edge under the corner square,
+residual and decision pins on the west edge, and ring, clocks, resets and
+scan on the north edge of the west leg. The supply pins are the M9 straps,
+61 for VDD and 62 for VSS.
 
-Clocks and resets
------------------
+Note that the coefficient pins face the notch, which the abstract obstructs
+on every layer. A top-level router can therefore reach them only if the
+pipe's floorplan opens a channel along the notch's edges or abuts
+reconstruction's pins to them. The abstract follows the hand-off's request
+for a fully obstructed notch, and this is left open.
+
+Clocks
+------
 
 ``clk`` enters at the east end of the west leg's north edge and drives one
-balanced tree. The pipe's clock should reach that pin with the latency that
-the top-level tree budgets for it. ``ring_clk`` is asynchronous and needs no
-balancing with ``clk``.
+balanced tree. The block's own insertion from the pin to the registers is
+about 252 ps at SS, 194 ps at TT and 162 ps at FF, the mean that the port
+budgets count from. The latest sink is at 300.7 ps at SS and 198.2 ps at
+FF, and skew over every flop and macro clock pin is 30.6 by sign-off (41.0 at SS and 33.7 at FF by the clock judge) ps. The pipe's
+tree must deliver ``clk`` to the pin so that the pipe's own registers at the
+block's ports meet the budgets below, which means the pipe's registers
+should see the clock about 252 ps (SS) after the block's pin does, or the
+difference must come out of the port budgets.
+
+The 23 macro clock pins arrive 1 to 31 ps after the mean of the flops that
+talk to them at SS and 3 to 24 ps at FF, and the worst hold slack on those
+paths is 13.7 ps at FF (``views/macro_clock.txt``). ``ring_clk`` is
+asynchronous to ``clk`` and needs no balancing with it. Its own tree reaches
+the ring node in about 130 ps at SS and 78 ps at FF.
+
+Boundary timing
+---------------
+
+The budgets are the outside delays of the interface note's ports, counted
+from the mean clock arrival at the block's registers. Setup is met with the
+slack below at SS, and hold at FF. Hold at the boundary assumes the pipe's
+registers are clocked at the block's mean arrival. A pipe register clocked
+later than that by more than the hold slack of its port would miss hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - residual inputs
+     - 400 ps
+     - +81.3
+     - +18.7
+   * - decision outputs
+     - 550 ps
+     - +38.7
+     - +39.3
+   * - level outputs
+     - 500 ps
+     - +43.1
+     - +31.4
+   * - coefficient outputs
+     - 350 ps
+     - +131.2
+     - +21.4
+   * - ring
+     - 4 ns of the 10 ns ``ring_clk`` cycle
+     - +5,228.3
+     - +18.8
+
+Resets
+------
 
 Both resets are asynchronous at the pins and may be driven from any domain.
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at
 least 4 ``ring_clk`` cycles, with both clocks running. Assert both together at
-power-up.
+power-up. An access offered in the first cycle after a reset ends is held off
+and then taken, as the interface note states.
 
 Ring
 ----
@@ -71,6 +155,7 @@ and repeats every frame that comes back without its done bit.
 Power
 -----
 
-Static drop inside the block is held at 3% of the supply with the macro powers
-of the specification. A drop of the pipe's own grid comes on top of it, so the
-pipe's share of the budget is the remainder.
+The block draws 114.1 mW at TT on the bench's workload run. Static drop
+inside the block is 1.39% of VDD and 1.32% of VSS, with the grid fed on
+every M9 strap, against a budget of 3% a rail. The pipe's grid must feed the
+M9 straps and keep its own drop within the remaining 1.61% (VDD) and 1.68% (VSS) of the supply.

@@ -109,6 +109,17 @@ macros (7,286 um2 with three lanes).
      - 114,309
      - 16,263
      - ``second_full_pass.rst``
+   * - closure, make signoff with the locked limits
+     - ``03c8774`` (flow ``34a81da``)
+     - GDS, SIGNOFF PASS, views
+     - +16.9 (SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 115,105
+     - 16,326
+     - ``closure.rst``, ``correlation.rst``, ``path_classes_closure.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

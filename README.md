@@ -9,47 +9,59 @@ reconstruction, with a 48-bit decision record. It is built in ASAP7 at 1.0 GHz
 as one flat level with 17 SRAM macros in an L-shaped outline whose north-east
 quarter is left to reconstruction.
 
-![Placed layout](doc/rdoq_layout.png)
+![Routed layout](doc/rdoq_layout.png)
 
-The picture is drawn by `make picture doc-picture` from the final DEF of the
-run of record below.
+The picture of the routed layout is drawn by `make picture doc-picture` from
+the final DEF of the closure run below.
 
-**Status.** `make signoff`, run from a clean checkout (commit `b846fc3`),
-rebuilt every stage to the GDS and gave **SIGNOFF PASS** (27 checks passed,
-none pending), and every one of the project's own checks in it passed
-(`runs/second_full_pass.rst`). The RTL is frozen (see below).
-
-**RTL freeze.** The RTL is frozen as of this landing: an RTL change now needs
-a reason from a report, a review finding or a failing test. The frozen
-netlist's outline at 54% starting utilization is a die and core of
-231.12 um x 231.12 um (53,416.5 um2), with an L of 40,062.3 um2 (starting
-utilization 53.5%); the specification's "RTL freeze and outline" section
-gives the derivation.
+**Status.** `make signoff`, run from a clean checkout of `34a81da` with the
+locked limits beside it, rebuilt every stage to the GDS and the hand-off
+views and gave **SIGNOFF PASS** (29 checks passed, `lock`, `goals` and
+`rebuilt` among them), and every one of the project's own checks in it
+passed (`runs/closure.rst`). The RTL is frozen: a change needs a reason from
+a report, a review finding or a failing test, and the only change since the
+freeze (`03c8774`, padded lane inputs of the rate crossbar) came from the
+synthesis log and left the netlist unchanged. The outline is the frozen
+231.12 um bounding square of the L (53,416.5 um2, the die-area goal).
 
 ## Targets and results
 
-Routed figures come from the sign-off run of record (`make signoff` on
-`b846fc3`, RTL of `36755dd`), at SS, 0.63 V, 100 C with 5% OCV and hold also
-at FF. Bench figures come from the same run.
+Routed figures come from the closure run (`make signoff` on `34a81da`), at
+SS, 0.63 V, 100 C with 5% OCV and hold also at FF. Bench figures come from
+the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +11.8 ps at SS, TNS 0 | sign-off, routed |
-| Hold | uncertainty 8 ps, SS and FF | +5.5 ps at FF, +24.3 ps at SS | sign-off, routed |
-| Clock skew | at most 80 ps over flops and macro pins | 28.5 ps (sign-off); 35.9 ps SS, 32.2 ps FF (clock judge) | sign-off and clock judge, routed |
-| Insertion delay | at most 350 ps | 295.9 ps latest at SS, 194.8 ps at FF | clock judge on sign-off's parasitics |
-| Port registers | within 50 ps of the clock's mean | 12.3 ps | clock judge |
-| Hold buffers | under 10% of cell area | 1.67% | clock judge |
-| SLVT share | at most 32% of cells | 13.6% | clock judge |
-| Static IR drop | at most 3% a rail | 1.39% VDD, 1.32% VSS at 114.0 mW | sign-off, routed |
+| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +16.9 ps at SS (+136.1 TT, +189.1 FF), TNS 0 | sign-off, routed |
+| Hold | uncertainty 8 ps, SS and FF | +10.2 ps at FF, +18.0 at TT, +26.0 at SS, TNS 0 | sign-off, routed |
+| Clock skew | at most 80 ps over flops and macro pins | 30.6 ps (sign-off); 41.0 ps SS, 33.7 ps FF (clock judge) | sign-off and clock judge, routed |
+| Insertion delay | at most 350 ps | 300.7 ps latest at SS, 198.2 ps at FF | clock judge on sign-off's parasitics |
+| Port registers | within 50 ps of the clock's mean | 11.0 ps | clock judge |
+| Hold buffers | under 10% of cell area | 2.09% | clock judge |
+| SLVT share | at most 32% of cells | 20.1% | clock judge |
+| Static IR drop | at most 3% a rail | 1.39% VDD, 1.32% VSS at 114.1 mW | sign-off, routed |
 | Sustained rate | at most 72 cycles per 8x8 block | 68 | sign-off bench |
 | Latency, last beat to record | at most 120 cycles | 108 (108 to 109 over seeds 1 to 16) | sign-off bench; `runs/admission.rst` |
 | Starting utilization | 54% | 53.5% of the L | `make floorplan` |
-| Die area (goal from the freeze) | 53,416.5 um2 | 53,416.5 um2 | sign-off |
+| Die area (goal from the freeze) | at most 53,416.5 um2 | 53,416.5 um2 | sign-off goals |
 | Scan chains | at most 300 flops | 64 chains, 15,341 flops, all 64 shift clean on the final netlist | `make scan-shift` |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | sign-off coverage |
 | Cells | planned 50,000 (estimate) | 103,831 synthesized with three lanes | `make synth`, runs/trial_synthesis.rst |
 | DRC, routing | no marker beyond a stock block's | 0 and 0 | sign-off, routed |
+
+**Open.** The coefficient pins face the notch, which the abstract obstructs
+on every layer as the hand-off asks, so a top-level router reaches them only
+through a channel the pipe opens or by abutment. The Liberty models hold no
+derate. The equivalence reference still lists x sources that the proofs do
+not depend on. `runs/closure.rst` lists the rest.
+
+## Hand-off views
+
+`make handoff` writes the routed database, DEF, GDS, netlist with scan, one
+SPEF and one Liberty model a corner, one SDC a mode, the abstract and the
+macro clock-arrival table into `build/rdoq/handoff`. The small text views are
+committed in `views/` and sign-off compares them with the rebuilt ones;
+`doc/integration.rst` gives their sizes and how the pipe uses them.
 
 ## Layout of the repository
 
@@ -62,6 +74,8 @@ at FF. Bench figures come from the same run.
 | `scripts/` | checks of the project's own: floorplan and scan rules, placement checks, density, drop estimate, picture |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
 | `signoff/` | sign-off configuration and the locked limits |
+| `mk/` | make rules of the hand-off views, path classes and parasitic correlation |
+| `views/` | the committed abstract, Liberty models and macro clock table |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
 
@@ -78,19 +92,22 @@ sign-off's early checks on the placed DEF, the floorplan and scan rules with
 their self-test, and every bench run in the four-state simulator. It takes
 about 10 minutes on 15 cores.
 
-`make signoff` runs outside CI, in about two hours: it rebuilds every stage
-to the GDS and then runs every part even after a failure: the shift
+`make signoff` runs outside CI, in about 90 minutes on 15 cores: it
+rebuilds every stage to the GDS and the hand-off views, and then runs every
+part even after a failure: the shift
 simulation through every chain of the final netlist, the four-state bench
 runs, the whole sign-off (`SIGNOFF_ARGS=--record` writes runs/signoff.csv),
 the clock judge on sign-off's parasitics (insertion, skew, port registers,
 hold-buffer area, SLVT share) with its self-test, and the floorplan rules on
-the final DEF with theirs. A trial layout in another folder is judged with
+the final DEF with theirs, the abstract and Liberty checks with theirs, and
+the path classes (`make path-classes`). A trial layout in another folder is judged with
 `signoff run signoff/rdoq.toml -D build=FOLDER`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `equiv`, `early`, `picture`, `check-floorplan`, `square-density`,
 `ir-estimate`, `four-state`, `scan-shift`, `clock-check`,
-`check-floorplan-final`; the Makefile lists them.
+`check-floorplan-final`, `handoff`, `views`, `path-classes`, `rc-compare`;
+the Makefile and `mk/` list them.
 
 ## Required tools
 
