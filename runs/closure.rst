@@ -295,6 +295,52 @@ The estimated clock insertion was already within a few ps of the
 extraction. The 40 ps seen before came from the make targets' own clock
 reports on placement estimates, and the clock judge reads sign-off's SPEF.
 
+Reads past the end of an array
+------------------------------
+
+Synthesis warned (SV-276) that the rate crossbar's round-robin lane index
+can read past the end of ``rate_addr`` and ``rate_req``. Each LANES value
+from 3 to 5 was synthesized from a scratch copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Lanes of copy A / B
+     - Before
+     - After
+   * - 3
+     - 2 / 1
+     - SV-276 at the reads of ``rate_addr`` (``[7:0]``) and ``rate_req``
+       (``[0:0]``), from the one-lane copy
+     - none
+   * - 4
+     - 2 / 2
+     - none
+     - none
+   * - 5
+     - 3 / 2
+     - SV-276 at the same reads (``[23:0]``, ``[2:0]``), from the three-lane
+       copy
+     - none
+
+No warning was real. The index is one bit wide for one lane and two bits for
+three, and from every value of ``rr_first`` and every step of the visit it
+stays below the number of lanes. A scratch formal run, not kept as a project
+check, proved for one to three lanes that the index stays in range from any state and that ``rr_first``
+stays in range from reset, and failed with the bound spoiled by one. The lane
+inputs are now padded to the index range, the padded entries reading as idle
+lanes. The LANES 3 and 4 netlists are unchanged byte for byte, and LANES 5
+gains 803 cells (0.5%).
+
+The context stage gave no synthesis warning for any LANES value. The
+equivalence reference lists its reciprocal select
+(``cs_step[64*mag_slot + ... +: 16]``) as an x source, but the select's top
+bit is 127 of ``[127:0]`` for every input. A rewrite as a select by
+comparison removed that line, at 403 more cells and a new synthesis critical
+path, and was not taken. With x sources treated as free, the equivalence
+check still proved the synthesized netlist equal to the RTL.
+
 Not checked, and open
 ---------------------
 
