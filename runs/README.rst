@@ -120,6 +120,17 @@ macros (7,286 um2 with three lanes).
      - 115,105
      - 16,326
      - ``closure.rst``, ``correlation.rst``, ``path_classes_closure.rst``
+   * - release 1.0, make signoff with --release
+     - ``03c8774`` (flow ``875840e``)
+     - GDS, SIGNOFF PASS at release, views
+     - +16.9 (SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 115,105
+     - 16,326
+     - ``release_1.0.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

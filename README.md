@@ -12,23 +12,26 @@ quarter is left to reconstruction.
 ![Routed layout](doc/rdoq_layout.png)
 
 The picture of the routed layout is drawn by `make picture doc-picture` from
-the final DEF of the closure run below.
+the final DEF of the release run below.
 
-**Status.** `make signoff`, run from a clean checkout of `34a81da` with the
+**Status: release 1.0** (commit `875840e`). `make signoff
+SIGNOFF_ARGS=--release`, run from a clean checkout of that commit with the
 locked limits beside it, rebuilt every stage to the GDS and the hand-off
-views and gave **SIGNOFF PASS** (29 checks passed, `lock`, `goals` and
-`rebuilt` among them), and every one of the project's own checks in it
-passed (`runs/closure.rst`). The RTL is frozen: a change needs a reason from
-a report, a review finding or a failing test, and the only change since the
-freeze (`03c8774`, padded lane inputs of the rate crossbar) came from the
-synthesis log and left the netlist unchanged. The outline is the frozen
-231.12 um bounding square of the L (53,416.5 um2, the die-area goal).
+views and gave **SIGNOFF PASS** (30 checks passed, nothing pending; `lock`,
+`goals`, `rebuilt` and `record` among them), and every one of the project's
+own checks in it passed (`runs/release_1.0.rst`). The closure run before it
+(`34a81da`, `runs/closure.rst`) built the same layout and recorded its
+figures. The RTL is frozen: a change needs a reason from a report, a review
+finding or a failing test, and the only change since the freeze (`03c8774`,
+padded lane inputs of the rate crossbar) came from the synthesis log and left
+the netlist unchanged. The outline is the frozen 231.12 um bounding square of
+the L (53,416.5 um2, the die-area goal).
 
 ## Targets and results
 
-Routed figures come from the closure run (`make signoff` on `34a81da`), at
-SS, 0.63 V, 100 C with 5% OCV and hold also at FF. Bench figures come from
-the same run.
+Routed figures come from the release 1.0 run (`make signoff
+SIGNOFF_ARGS=--release` on `875840e`), at SS, 0.63 V, 100 C with 5% OCV and
+hold also at FF. Bench figures come from the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
