@@ -19,13 +19,16 @@ PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null)
 PNR_CTS_ARGS ?= -max_skew 60
 
 orfs_run = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=base \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(or $(2),base) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(DONT_USE)" CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(1)
 
 # The router's database is not readable by OpenROAD, so checks read DEF.
 def_run = ODB_FILE=$(1) DEF_FILE=$(2) VERILOG_FILE=$(3) $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/odb_to_def.tcl
 abstract_run = ODB_FILE=$(1) LEF_FILE=$(2) $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/write_abstract.tcl
+# The ECO reads and writes the router's own database; its log is kept whole.
+eco_run = ECO_IN=$(1) ECO_OUT=$(2) ECO_THREADS=$(THREADS) $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl \
+	> $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
 # EQUIVALENCE
 # The reference takes the clock gates and macros as library cells, and the
@@ -75,3 +78,14 @@ print-tools:
 # edges over the adjusted capacity even where laypnr accepts them because
 # free tracks remain (GRT-9010).
 grt_overflow = awk '/GRT-0096/ {report = 1} report && /^Total/ {print $$NF; exit}' $(1)
+
+# PIN-ACCESS TRIAL
+# The trial's script ends with laypnr's own wiring check, which counts opens
+# by metal alone (tools/wiring_check.tcl, into wiring.rpt). The readings
+# below take the nets that the global router routed, the detailed router's
+# markers, the wiring faults and the first errors of a run that stopped.
+trial_run = TRIAL_CHECKS=$(abspath tools/wiring_check.tcl) $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/pin_trial.tcl
+grt_routed_nets = awk '/GRT-0014/ {print $$NF}' $(1)
+drt_markers = grep -c '^violation type:' $(1)
+wiring_faults = sed -n 's/^wiring faults: //p' $(1)
+pnr_errors = grep -m 5 -E '^(\[ERROR|Error)' $(1)
