@@ -39,7 +39,7 @@ PLACE_HOOKS     := flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
 SDC_SHIFT       ?= constraints/rdoq_shift.sdc
 REPORTS         := $(WORK_HOME)/reports
 PICTURE         := $(WORK_HOME)/rdoq.png
-LAYOUT_DEF       = $(lastword $(wildcard $(RESULTS)/3_place.def $(WORK_HOME)/final/$(DESIGN).def))
+LAYOUT_DEF       = $(lastword $(wildcard $(RESULTS)/3_place.def $(WORK_HOME)/final/$(DESIGN).def $(WORK_HOME)/release/$(DESIGN).def))
 
 # TARGETS
 #   synth                     synthesis into $(BUILD_DIR)/synth, with the stages that guide the equivalence check
@@ -62,7 +62,7 @@ LAYOUT_DEF       = $(lastword $(wildcard $(RESULTS)/3_place.def $(WORK_HOME)/fin
 #   ir-estimate               static drop of VDD and VSS on the placed design, into reports/
 # Each stage reruns only when the content of its inputs changes, and keeps its
 # databases under results/.
-.PHONY: synth floorplan place cts route final equiv early picture doc-picture check-floorplan \
+.PHONY: synth floorplan place cts route final equiv early picture notch-picture doc-picture check-floorplan \
 	check-floorplan-selftest square-density ir-estimate FORCE
 FORCE:
 
@@ -202,6 +202,40 @@ $(WORK_HOME)/final.done: $(HASHES)/final $(WORK_HOME)/route.done
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 	touch $@
 
+# ECO
+# The released layout is the final one after a metal-only ECO, in a flow
+# variant of its own: flow/eco.tcl extends the coefficient pins to the notch
+# edges on the routed database and reroutes what that touches, then the
+# flow's final report and GDS merge run on the result. Checks, hand-off views
+# and sign-off read the released layout; sign-off holds it against
+# $(FINAL_DIR)/$(DESIGN).def.
+ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+ECO_LOGS        := $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
+RELEASE_DIR     := $(WORK_HOME)/release
+RELEASE_DONE    := $(WORK_HOME)/eco.done
+RELEASE_ODB     := $(ECO_RESULTS)/6_final.odb
+RELEASE_DEF     := $(RELEASE_DIR)/$(DESIGN).def
+RELEASE_GDS     := $(RELEASE_DIR)/$(DESIGN).gds
+RELEASE_NETLIST := $(ECO_RESULTS)/6_final.v
+
+$(HASHES)/eco: $(HASHES)/final FORCE
+	$(call update_hash,$(HASHES)/final flow/eco.tcl,"$(PNR_VERSION)")
+
+$(RELEASE_DONE): $(HASHES)/eco $(WORK_HOME)/final.done
+	rm -rf $@ $(ECO_RESULTS) $(ECO_LOGS) $(RELEASE_DIR)
+	@mkdir -p $(ECO_RESULTS) $(RELEASE_DIR)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call eco_run,$(RESULTS)/6_final.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/eco.log)
+	$(call orfs_run,do-6_report do-gds,eco)
+	$(call def_run,$(RELEASE_ODB),$(RELEASE_DEF))
+	cp $(ECO_RESULTS)/6_final.gds $(RELEASE_GDS)
+	touch $@
+
+eco: $(RELEASE_DONE)
+
+.PHONY: eco
+
 # PLACEMENT CHECKS
 # The constraints are read alone first, as sign-off reads them, and any
 # pattern that matches nothing fails. The placed design is then checked and
@@ -247,12 +281,22 @@ picture: $(WORK_HOME)/place.done
 	convert $(PICTURE) -resize 600x600 -colors 32 $(PICTURE)
 	@echo "Picture of $(notdir $(LAYOUT_DEF)) in $(PICTURE)"
 
+# The inner corner of the L, where the coefficient pins meet the notch edges
+NOTCH_PICTURE := $(WORK_HOME)/rdoq_notch.png
+
+notch-picture: $(RELEASE_DONE)
+	CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(RELEASE_DEF) PICTURE=$(NOTCH_PICTURE) \
+		PICTURE_AREA="114.0 114.0 118.0 118.0" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/picture.tcl
+	convert $(NOTCH_PICTURE) -resize 600x600 -colors 64 $(NOTCH_PICTURE)
+	@echo "Picture of the notch corner in $(NOTCH_PICTURE)"
+
 doc-picture:
 	@test -f $(PICTURE) || { echo "Error: no $(PICTURE); run make picture first"; exit 1; }
 	cp $(PICTURE) doc/rdoq_layout.png
 
 # CHECKS
-check_run = CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=flow/config.mk \
+check_run = CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=flow/config.mk $(2) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 check-floorplan: $(WORK_HOME)/place.done
@@ -311,37 +355,75 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 
-ci-layout: place equiv early check-floorplan check-floorplan-selftest four-state
+ci-layout: place equiv early check-floorplan check-floorplan-selftest four-state gate-bench gate-bench-selftest
 
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
-.PHONY: four-state ci ci-function ci-layout
+# KERNEL CLOCK GATE
+# The kernel's gate changes no port, so the sign-off bench, which reads only
+# ports, cannot see it held open. This bench runs the same tests with a
+# checker bound into every clock-gate cell: in a cycle when the engine holds
+# no block, each kernel gate's enable must be low. Its self-test runs the
+# latency test on a copy of the RTL whose gate is held open while the
+# pipeline is empty, and must fail on that check.
+GATE_BENCH       := $(WORK_HOME)/gate_bench
+GATE_BENCH_FILES := $(GATE_BENCH)/files.f
+GATE_MUTANT      := $(GATE_BENCH)/mutant
+
+$(GATE_BENCH_FILES): $(BENCH_FILES) tb/rdoq_gate_tb.sv
+	@mkdir -p $(dir $@)
+	{ cat $(BENCH_FILES); echo $(abspath tb/rdoq_gate_tb.sv); } > $@
+
+gate_bench_run = $(call sim_run,$(1),rdoq_gate_tb,$(2),$(3) +period_ns=1) > $(4) 2>&1 && \
+	[ "$$(grep -v '^- ' $(4) | tail -1)" = "BENCH PASS" ]
+
+gate-bench: $(GATE_BENCH_FILES)
+	@python3 scripts/bench_files.py runs design.json | { status=0; while read seed args; do \
+		name=$$(echo $$args | tr -c 'a-z0-9_\n' '_'); \
+		if $(call gate_bench_run,$(GATE_BENCH_FILES),$$seed,$$args,$(GATE_BENCH)/$$name.log); then \
+			echo "PASS gate-bench $$args"; else echo "FAIL gate-bench $$args ($(GATE_BENCH)/$$name.log)"; status=1; fi; \
+	done; exit $$status; }
+
+gate-bench-selftest: $(GATE_BENCH_FILES)
+	@mkdir -p $(GATE_MUTANT)
+	sed 's/^  assign busy = valid0 | valid1 | valid2 | /  assign busy = 1'"'"'b1 | /' rtl/rdoq_kernel.sv > $(GATE_MUTANT)/rdoq_kernel.sv
+	@! cmp -s rtl/rdoq_kernel.sv $(GATE_MUTANT)/rdoq_kernel.sv || { echo "FAIL: no kernel gate enable to spoil"; exit 1; }
+	sed 's|^$(abspath rtl/rdoq_kernel.sv)$$|$(GATE_MUTANT)/rdoq_kernel.sv|' $(GATE_BENCH_FILES) > $(GATE_MUTANT)/files.f
+	@if $(call gate_bench_run,$(GATE_MUTANT)/files.f,2,+test=latency,$(GATE_MUTANT)/latency.log); then \
+		echo "FAIL: the gate bench passed a kernel gate held open"; exit 1; fi
+	@grep -q "kernel clock gate enabled (1) while the engine is idle" $(GATE_MUTANT)/latency.log || \
+		{ tail -20 $(GATE_MUTANT)/latency.log; echo "FAIL: the gate bench failed for another reason"; exit 1; }
+	@grep -m 1 "kernel clock gate enabled" $(GATE_MUTANT)/latency.log
+	@echo "PASS: the gate bench refused the kernel gate held open"
+
+.PHONY: four-state gate-bench gate-bench-selftest ci ci-function ci-layout
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS and the hand-off views, then the
-# sign-off command and the project's own checks of what it does not measure:
-# the shift simulation through every chain of the final netlist, the
-# four-state bench runs, the clock targets on sign-off's parasitics
-# (insertion, skew, port registers, hold-buffer area, SLVT share), the
-# floorplan rules on the final layout (utilization, the L and its pin edges,
-# macros, routing layers), the abstract's pins and notch, the Liberty models
-# against flat timing, and the path classes. Every part runs, and the target
-# fails if any of them fails.
+# Every level from a clean checkout to GDS, the ECO and the hand-off views,
+# then the sign-off command and the project's own checks of what it does not
+# measure: the shift simulation through every chain of the final netlist, the
+# four-state bench runs, the kernel clock-gate bench, the clock targets on
+# sign-off's parasitics (insertion, skew, port registers, hold-buffer area,
+# SLVT share), the floorplan rules on the released layout (utilization, the L and its pin
+# edges, macros, routing layers), the abstract's pins and notch, a top-level
+# route to every coefficient pin of the abstract, the Liberty models against
+# flat timing, and the path classes. Every part runs, and the target fails if
+# any of them fails.
 CHAIN_REPORT := $(WORK_HOME)/reports/asap7/$(DESIGN)/base/scan_chains.tsv
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
 # Extra options of the sign-off command, such as --record to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-scan-shift: $(WORK_HOME)/final.done
-	python3 scripts/scan_shift_sim run $(RESULTS)/6_final.v $(CHAIN_REPORT) --work $(WORK_HOME)/scan_shift
+scan-shift: $(RELEASE_DONE)
+	python3 scripts/scan_shift_sim run $(RELEASE_NETLIST) $(CHAIN_REPORT) --work $(WORK_HOME)/scan_shift
 
 # Needs a sign-off run of the final layout (its parasitics/ folder).
-clock-check: $(WORK_HOME)/final.done
+clock-check: $(RELEASE_DONE)
 	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef || \
 		{ echo "FAIL clock-check: no sign-off parasitics in $(SIGNOFF_OUT)/parasitics"; exit 1; }
 	@mkdir -p $(REPORTS)
-	@$(call clock_report,$(FINAL_DIR)/$(DESIGN).def,final,$(abspath $(SIGNOFF_OUT)/parasitics))
+	@$(call clock_report,$(RELEASE_DEF),final,$(abspath $(SIGNOFF_OUT)/parasitics))
 	python3 scripts/clock_judge.py $(REPORTS)/clock_final_slow.txt $(REPORTS)/clock_final_fast.txt
 
 # The judge must refuse a copy of the slow report with the insertion raised
@@ -360,14 +442,22 @@ clock-check-selftest:
 		{ cat $(WORK_HOME)/selftest/clock_*.log; echo "FAIL: the clock judge failed for another reason"; exit 1; }
 	@echo "PASS: the clock judge refused both spoiled reports"
 
-check-floorplan-final: $(WORK_HOME)/final.done
-	$(call check_run,$(FINAL_DIR)/$(DESIGN).def)
+# The released pins meet their edges exactly, the coefficient pins too.
+check-floorplan-final: $(RELEASE_DONE)
+	$(call check_run,$(RELEASE_DEF),CHECK_EDGE_TOLERANCE=0)
 
 # A copy of the final DEF with a signal wire on M8 in the notch must fail on
-# both counts: the rules read routed wires from the DEF text.
-check-floorplan-final-selftest: $(WORK_HOME)/final.done
+# both counts: the rules read routed wires from the DEF text. The layout
+# before the ECO, whose coefficient pins stop two tracks short, must fail the
+# pin rule.
+check-floorplan-final-selftest: $(RELEASE_DONE)
 	@mkdir -p $(WORK_HOME)/selftest
-	python3 scripts/spoil_wires.py $(FINAL_DIR)/$(DESIGN).def $(WORK_HOME)/selftest/wires_bad.def
+	@if $(call check_run,$(FINAL_DIR)/$(DESIGN).def,CHECK_EDGE_TOLERANCE=0) > $(WORK_HOME)/selftest/pins_short.log 2>&1; then \
+		echo "FAIL: the check passed coefficient pins short of the notch edge"; exit 1; fi
+	@grep -q "FAIL pins: .*coef_.* off its notch edge" $(WORK_HOME)/selftest/pins_short.log || \
+		{ cat $(WORK_HOME)/selftest/pins_short.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@echo "PASS: the check refused the pins short of the notch edge"
+	python3 scripts/spoil_wires.py $(RELEASE_DEF) $(WORK_HOME)/selftest/wires_bad.def
 	@if $(call check_run,$(WORK_HOME)/selftest/wires_bad.def) > $(WORK_HOME)/selftest/wires.log 2>&1; then \
 		echo "FAIL: the check passed a wire in the notch"; exit 1; fi
 	@grep -q "FAIL notch: 0 cells or rows and [1-9]" $(WORK_HOME)/selftest/wires.log && \
@@ -375,14 +465,15 @@ check-floorplan-final-selftest: $(WORK_HOME)/final.done
 		{ cat $(WORK_HOME)/selftest/wires.log; echo "FAIL: the check failed for another reason"; exit 1; }
 	@echo "PASS: the check refused the wire in the notch"
 
-signoff: $(WORK_HOME)/final.done
+signoff: $(RELEASE_DONE)
 	@status=0; failed=; \
 	$(MAKE) --no-print-directory -j 3 handoff || { status=1; failed="$$failed handoff"; }; \
 	$(MAKE) --no-print-directory scan-shift || { status=1; failed="$$failed scan-shift"; }; \
 	$(MAKE) --no-print-directory four-state || { status=1; failed="$$failed four-state"; }; \
+	$(MAKE) --no-print-directory gate-bench gate-bench-selftest || { status=1; failed="$$failed gate-bench"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
 	for part in clock-check clock-check-selftest check-floorplan-final check-floorplan-final-selftest \
-		handoff-abstract-check handoff-abstract-selftest handoff-liberty-check handoff-liberty-selftest \
+		handoff-abstract-check handoff-abstract-selftest pin-trial handoff-liberty-check handoff-liberty-selftest \
 		path-classes path-classes-selftest; do \
 		$(MAKE) --no-print-directory -j 3 $$part || { status=1; failed="$$failed $$part"; }; done; \
 	if [ $$status = 0 ]; then echo "make signoff: every part passed"; \
@@ -397,6 +488,7 @@ signoff: $(WORK_HOME)/final.done
 # views are committed in views/ (make views copies them), and sign-off
 # compares them with the ones just built.
 include mk/abstract.mk
+include mk/pin_trial.mk
 include mk/handoff.mk
 include mk/paths.mk
 include mk/correlation.mk

@@ -129,8 +129,8 @@ Pin placement
 
 The outline is the 231.12 um bounding square less its north-east quarter
 (115.56 um x 115.56 um), the notch, where the pipe places reconstruction. The
-LEF abstract has the size of the bounding square and obstructs the notch on
-every routing and cut layer. Each interface has its own stretch of the L's
+LEF abstract has the size of the bounding square and obstructs M1 to M8
+over the L only, so the notch is open on every layer. Each interface has its own stretch of the L's
 edge, with the bits of a bus in ascending order. Pins on edges facing west or
 east are on M4 and M6, pins on edges facing north or south on M5 and M7, and
 neighbouring pins on an edge alternate between its two layers.
@@ -175,8 +175,9 @@ neighbouring pins on an edge alternate between its two layers.
   next to the output stage.
 - Coefficient pins start at the inner corner. ``coef_valid``, ``coef_ready``,
   ``coef_last`` and ``coef_data[38:0]`` run north along the notch's west edge,
-  and ``coef_data[79:39]`` run east along its south edge. These pins stand two
-  track pitches of their layer inside the L, clear of the notch's obstruction.
+  and ``coef_data[79:39]`` run east along its south edge. Every coefficient
+  pin reaches the notch edge that it faces on its own layer and track, and
+  every other signal pin reaches the die edge.
 - On the north edge of the west leg ``ring_clk`` is the westmost pin and
   ``clk`` the eastmost, nearest the middle of the L.
 - The supply pins are the block's north-south M9 straps, 0.56 um wide. They

@@ -1,8 +1,10 @@
 # HANDOFF: ABSTRACT
-# The router's own writer gives the outline and the pins of the final layout.
-# scripts/abstract.py then cuts the pins to the die and draws the
-# obstructions anew: the notch on every routing and cut layer, and M1 to M8
-# over the L with a clearing of one track pitch around each signal pin.
+# The router's own writer gives the bounding square and the pins of the
+# released layout, and the die and its notch blockage go to a file beside
+# them. scripts/abstract.py then cuts the pins to the L and draws the
+# obstructions anew, M1 to M8 over the L with a clearing around each signal
+# pin of one track pitch or the layer's wide-metal spacing, whichever is
+# more. The notch is left open on every layer for the top.
 PYTHON_EXE    ?= python3
 HANDOFF       := $(WORK_HOME)/handoff
 ABSTRACT      := $(HANDOFF)/$(DESIGN).lef
@@ -13,10 +15,10 @@ TECH_LEF      := $(firstword $(CELL_LEFS))
 
 handoff: $(ABSTRACT)
 
-$(ABSTRACT): $(WORK_HOME)/final.done scripts/write_abstract.tcl scripts/abstract.py tools/tools.mk
+$(ABSTRACT): $(RELEASE_DONE) scripts/write_abstract.tcl scripts/abstract.py tools/tools.mk
 	@mkdir -p $(HANDOFF) $(ABSTRACT_WORK)
-	$(call abstract_run,$(RESULTS)/6_final.odb,$(ABSTRACT_WORK)/$(DESIGN).lef)
-	$(PYTHON_EXE) scripts/abstract.py $(TECH_LEF) $(ABSTRACT_WORK)/$(DESIGN).lef $@.new
+	$(call abstract_run,$(RELEASE_ODB),$(ABSTRACT_WORK)/$(DESIGN).lef)
+	$(PYTHON_EXE) scripts/abstract.py $(TECH_LEF) $(ABSTRACT_WORK)/$(DESIGN).lef $(ABSTRACT_WORK)/$(DESIGN).outline $@.new
 	mv $@.new $@
 
 # CHECK
@@ -29,10 +31,10 @@ abstract_check = CHECK_LEF=$(1) CHECK_TECH_LEF=$(TECH_LEF) CHECK_TOP=$(DESIGN) \
 handoff-abstract-check: $(ABSTRACT)
 	$(call abstract_check,$(ABSTRACT))
 
-# Copies with a level pin on the north edge, a residual pin on M5 and the
-# notch open on M5 must each fail for their own reason, and so must the good
-# abstract against a copy of the interface note that moves the level pins to
-# the north edge.
+# Copies with a level pin on the north edge, a residual pin on M5, an M5
+# obstruction over the notch and a coefficient pin short of the notch edge
+# must each fail for their own reason, and so must the good abstract against
+# a copy of the interface note that moves the level pins to the north edge.
 SPOILED_NOTE := $(WORK_HOME)/selftest/interface_edge.rst
 
 handoff-abstract-selftest: $(ABSTRACT)
@@ -41,7 +43,7 @@ handoff-abstract-selftest: $(ABSTRACT)
 	sed '/^   \* - ``lvl_\*``$$/{n;s/^     - south edge under the corner square$$/     - north edge of the west leg/}' \
 		doc/interface.rst > $(SPOILED_NOTE)
 	@! cmp -s doc/interface.rst $(SPOILED_NOTE) || { echo "FAIL: no level row to spoil in doc/interface.rst"; exit 1; }
-	@for spoiled in edge layer notch; do \
+	@for spoiled in edge layer notch reach; do \
 		if $(call abstract_check,$(WORK_HOME)/selftest/abstract_$$spoiled.lef) \
 			> $(WORK_HOME)/selftest/abstract_$$spoiled.log 2>&1; then \
 			echo "FAIL: the abstract check passed abstract_$$spoiled.lef"; exit 1; fi; done
@@ -51,12 +53,14 @@ handoff-abstract-selftest: $(ABSTRACT)
 			$(WORK_HOME)/selftest/abstract_edge.log && \
 		grep -qF "FAIL layer: res_data[0] on M5, expected M4 or M6 on the west edge" \
 			$(WORK_HOME)/selftest/abstract_layer.log && \
-		grep -qF "FAIL notch: M5 obstruction covers 0.0% of the notch" \
+		grep -qF "FAIL notch: M5 obstruction covers 100.0% of the notch" \
 			$(WORK_HOME)/selftest/abstract_notch.log && \
+		grep -qF "FAIL edge: coef_data[0] stops 0.128 um short of the notch's west edge" \
+			$(WORK_HOME)/selftest/abstract_reach.log && \
 		grep -qF "FAIL edge: lvl_data[0] on the south edge under the corner square, expected the north edge of the west leg" \
 			$(WORK_HOME)/selftest/interface_edge.log || \
 		{ cat $(WORK_HOME)/selftest/*.log; echo "FAIL: the abstract check failed for another reason"; exit 1; }
 	@grep -h "^FAIL" $(WORK_HOME)/selftest/abstract_edge.log $(WORK_HOME)/selftest/abstract_layer.log \
-		$(WORK_HOME)/selftest/abstract_notch.log
+		$(WORK_HOME)/selftest/abstract_notch.log $(WORK_HOME)/selftest/abstract_reach.log
 	@grep -h "^FAIL" $(WORK_HOME)/selftest/interface_edge.log | head -3
-	@echo "PASS: the abstract check refused all three spoiled copies and the spoiled interface note"
+	@echo "PASS: the abstract check refused all four spoiled copies and the spoiled interface note"

@@ -11,16 +11,16 @@ signoff_library = $(or $(wildcard $(abspath $(SIGNOFF_OUT))/liberty$(1)),$(1))
 
 # Arguments: corner, libraries, threads.
 path_run = PATHS_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PATHS_LIBS="$(foreach lib,$(2),$(call signoff_library,$(lib)))" \
-	PATHS_NETLIST=$(RESULTS)/6_final.v PATHS_TOP=$(DESIGN) PATHS_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(1).spef \
+	PATHS_NETLIST=$(RELEASE_NETLIST) PATHS_TOP=$(DESIGN) PATHS_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(1).spef \
 	PATHS_SDC=$(abspath $(SDC_FUNC)) PATHS_CORNER=$(1) PATHS_OUT=$(PATH_CLASSES) PATHS_HOLD_PATTERN='hold[0-9]+' \
 	SIGNOFF_MODE=1 $(OPENROAD) -exit -no_init -threads $(3) scripts/path_classes.tcl > $(PATH_CLASSES)/$(1).log 2>&1
 
 path_format = python3 scripts/path_classes.py $(1) --signoff $(SIGNOFF_OUT)/timing/func \
-	--layout $(RESULTS)/6_final.v --signoff-run $(SIGNOFF_OUT)
+	--layout $(RELEASE_NETLIST) --signoff-run $(SIGNOFF_OUT)
 
 # Both corners run side by side, three threads in all.
 path-classes:
-	@for file in $(RESULTS)/6_final.v $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef \
+	@for file in $(RELEASE_NETLIST) $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef \
 		$(SIGNOFF_OUT)/timing/func/SS/sta.tsv $(SIGNOFF_OUT)/timing/func/FF/sta.tsv; do \
 		test -f $$file || { echo "FAIL path-classes: no $$file"; exit 1; }; done
 	rm -rf $(PATH_CLASSES)

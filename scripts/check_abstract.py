@@ -33,11 +33,11 @@ EDGE_NAMES = [
 ]
 SUPPLY_EDGE = "straps over the L"
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
-# Signals route on M1 to M7, and those layers must be blocked over the L but
-# for the clearings at the pins.
-ROUTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+# Signals route on M1 to M7 and the grid's straps on M8, and those layers
+# must be blocked over the L but for the clearings at the pins.
+ROUTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
 ROUTED_COVER = 0.99
-# A pin on a notch edge stops two tracks short of the notch.
+# A pin belongs to the edge within this reach, and must touch it.
 EDGE_REACH_UM = 0.5
 
 failures = []
@@ -355,6 +355,10 @@ def main():
             edge_faults += 1
             report(False, f"edge: {name} on the {edge}, expected the {' or the '.join(allowed_edges)}")
             continue
+        if gap > 0:
+            edge_faults += 1
+            report(False, f"edge: {name} stops {um(gap)} um short of the {edge}")
+            continue
         allowed = rules[port][edge]
         if len(layers) != 1 or layers[0] not in allowed:
             layer_faults += 1
@@ -362,7 +366,7 @@ def main():
             continue
         centre = (box[1] + box[3]) / 2 if segments[edge][0] == "x" else (box[0] + box[2]) / 2
         on_edge.setdefault(edge, []).append((centre, name, layers[0]))
-    report(edge_faults == 0, f"edges: {edge_faults} signal pins off the edge of their interface")
+    report(edge_faults == 0, f"edges: {edge_faults} signal pins off or short of the edge of their interface")
     report(layer_faults == 0, f"layers: {layer_faults} signal pins off their edge's layers")
 
     order_faults = 0
@@ -396,20 +400,30 @@ def main():
            + (f" ({' '.join(sorted(set(outside))[:5])})" if outside else ""))
     in_notch = sorted({name for name, (_, _, shapes) in pins.items() for _, box in shapes if overlap(box, notch)})
     report(not in_notch, f"notch: {len(in_notch)} pins in the notch" + (f" ({' '.join(in_notch[:5])})" if in_notch else ""))
-    stray = [layer for layer, boxes in obstructions.items() for box in boxes if covered([box], die) != area(box)]
-    report(not stray, f"outline: {len(stray)} obstructions reach past the bounding square")
+    legs = [(0, 0, half, side), (half, 0, side, half)]
+    stray = [layer for layer, boxes in obstructions.items() for box in boxes
+             if sum(covered([box], leg) for leg in legs) != area(box)]
+    report(not stray, f"outline: {len(stray)} obstructions reach outside the L"
+           + (f" (on {' '.join(sorted(set(stray)))})" if stray else ""))
 
+    # The notch is the top's, for reconstruction, and open on every layer.
     layers = [layer.getName() for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
-    open_layers = 0
+    closed_layers = 0
     for layer in layers:
         share = covered(obstructions.get(layer, []), notch) / area(notch)
-        if share < 1:
-            open_layers += 1
+        if share > 0:
+            closed_layers += 1
             report(False, f"notch: {layer} obstruction covers {100 * share:.1f}% of the notch")
-    report(open_layers == 0, f"notch: obstructed on {len(layers) - open_layers} of {len(layers)} routing and cut layers")
+    report(closed_layers == 0, f"notch: open on {len(layers) - closed_layers} of {len(layers)} routing and cut layers")
+
+    corners = [(0, 0), (side, 0), (side, half), (half, half), (half, side), (0, side)]
+    stated = re.search(r"^# The block is an L with these corners, in um:\n#\s+(.*)$", text, re.M)
+    wanted = " ".join(f"({um(x)}, {um(y)})" for x, y in corners)
+    given = stated.group(1).strip() if stated else "no corners"
+    report(given == wanted, f"outline note: the header gives {given}"
+           + (f", expected the L's corners {wanted}" if given != wanted else ", the L's corners"))
 
     # ROUTED AREA AND PIN ACCESS
-    legs = [(0, 0, half, side), (half, 0, side, half)]
     l_area = sum(map(area, legs))
     for layer in ROUTED_LAYERS:
         boxes = obstructions.get(layer, [])

@@ -2,7 +2,7 @@
 set utilization_target 0.54
 set utilization_growth 0.08   ;# scan flops, taps and repair buffers after sizing
 set sliver_limit 14.0
-set edge_tolerance 1.0
+set edge_tolerance [expr {[info exists ::env(CHECK_EDGE_TOLERANCE)] ? $::env(CHECK_EDGE_TOLERANCE) : 1.0}]
 set chain_limit 300
 set macro_orients {R0 MY MX R180}
 set signal_top M7

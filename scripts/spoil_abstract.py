@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Write three spoiled copies of the block's LEF abstract.
+"""Write four spoiled copies of the block's LEF abstract.
 
 Usage: spoil_abstract.py GOOD.lef PREFIX
 
 PREFIX_edge.lef has lvl_data[0] moved from the south edge to the north edge,
-PREFIX_layer.lef has res_data[0] on M5, and PREFIX_notch.lef lacks the notch
-obstruction on M5. The abstract check must refuse each of them
+PREFIX_layer.lef has res_data[0] on M5, PREFIX_notch.lef has an M5
+obstruction over the whole notch, and PREFIX_reach.lef has coef_data[0]
+pulled back two M6 tracks from the notch's west edge, as release 1.0 drew
+it. The abstract check must refuse each of them
 (make handoff-abstract-selftest).
 """
 import re
@@ -46,17 +48,25 @@ def main():
     if changed != 1:
         sys.exit("spoil_abstract.py: res_data[0] has no single layer")
 
-    # Notch: the M5 obstruction loses its notch rectangle.
+    # Notch: the M5 obstruction takes the notch as well.
     notch = list(lines)
     obs = notch.index("  OBS")
     m5 = notch.index("    LAYER M5 ;", obs)
-    target = f"      RECT {half} {half} {side} {side} ;"
-    following = notch.index(target, m5)
-    if any(line.strip().startswith("LAYER") for line in notch[m5 + 1:following]):
-        sys.exit("spoil_abstract.py: no notch rectangle on M5")
-    del notch[following]
+    notch.insert(m5 + 1, f"      RECT {half} {half} {side} {side} ;")
 
-    for name, spoiled in (("edge", edge), ("layer", layer), ("notch", notch)):
+    # Reach: the pin ends two tracks inside the L, as release 1.0 drew it.
+    reach = list(lines)
+    start, end = pin_block(reach, "coef_data[0]")
+    rects = [index for index in range(start, end) if reach[index].strip().startswith("RECT")]
+    if len(rects) != 1 or "      LAYER M6 ;" not in reach[start:end]:
+        sys.exit("spoil_abstract.py: coef_data[0] has no single rectangle on M6")
+    x0, y0, x1, y1 = (float(word) for word in reach[rects[0]].split()[1:5])
+    if f"{x1:g}" != half:
+        sys.exit(f"spoil_abstract.py: coef_data[0] ends at x = {x1:g}, not on the notch's west edge")
+    back = 2 * 0.064
+    reach[rects[0]] = f"        RECT {x0:g} {y0:g} {x1 - back:g} {y1:g} ;"
+
+    for name, spoiled in (("edge", edge), ("layer", layer), ("notch", notch), ("reach", reach)):
         with open(f"{prefix}_{name}.lef", "w") as lef:
             lef.write("\n".join(spoiled))
 
