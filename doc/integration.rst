@@ -62,20 +62,42 @@ one clock-to-output delay for both setup and hold, so the top should keep
 Placement in the pipe
 ---------------------
 
-The abstract's size is the bounding square, with the north-east quarter
-obstructed on every routing and cut layer and M1 to M8 obstructed over the
-L, so that the pipe places reconstruction in the notch. The pins are placed
-as the interface note's pin table gives them: coefficients on the notch's
-west and south edges, levels on the south edge under the corner square,
-residual and decision pins on the west edge, and ring, clocks, resets and
-scan on the north edge of the west leg. The supply pins are the M9 straps,
-61 for VDD and 62 for VSS.
+The abstract has the size of the bounding square. The kit defines no
+OVERLAP layer, so the LEF cannot draw the L, and its header comment gives the
+L's corners instead, read from the layout: (0, 0), (231.12, 0), (231.12,
+115.56), (115.56, 115.56), (115.56, 231.12) and (0, 231.12) um. M1 to M8 are
+obstructed over the L, with a clearing around each signal pin on its own
+layer of one track pitch or the layer's 72 nm wide-metal spacing, whichever
+is more. The notch carries no obstruction on any layer, because it belongs to
+the pipe.
 
-Note that the coefficient pins face the notch, which the abstract obstructs
-on every layer. A top-level router can therefore reach them only if the
-pipe's floorplan opens a channel along the notch's edges or abuts
-reconstruction's pins to them. The abstract follows the hand-off's request
-for a fully obstructed notch, and this is left open.
+The pipe's floorplan must keep the notch for reconstruction:
+
+- No cell of the pipe is placed over the L.
+- The notch is left to reconstruction and the pipe's routes on every layer.
+- A placer that takes the macro's bounding square as occupied also keeps
+  cells out of the notch, so reconstruction is placed there as fixed and that
+  overlap is excused in the pipe's placement checks. We have not tried this
+  with a placer.
+
+The pins are placed as the interface note's pin table gives them:
+coefficients on the notch's west and south edges, levels on the south edge
+under the corner square, residual and decision pins on the west edge, and
+ring, clocks, resets and scan on the north edge of the west leg. The supply
+pins are the M9 straps, 61 for VDD and 62 for VSS.
+
+Every coefficient pin ends on the notch edge that it faces, M4 and M6 on the
+west edge (x = 115.56 um) and M5 and M7 on the south edge (y = 115.56 um). A
+wire reaches each pin from the notch on the pin's own layer and track, or
+reconstruction's ports abut the pins at the edge. No via can land on a pin,
+since the layers next to it are obstructed over the L. ``make pin-trial``
+places the abstract in a small top, puts a buffer in the notch for each
+coefficient pin in place of reconstruction, and routes those 83 nets and 16
+nets to the pins at both ends of every other interface with the global and
+detailed routers. On the release 1.1 abstract it ends with no overflow, no
+marker and no open. On release 1.0's abstract, whose notch was obstructed on
+every layer, global routing stops with an overflow of 2,271 tracks
+(``make pin-trial-1.0``).
 
 Clocks
 ------

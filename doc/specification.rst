@@ -183,6 +183,48 @@ the zeros above it, and multiplies by the step. A tile read of the
 transform wins the transpose buffer's read port, because the next block's
 latency depends on it, and the output stage reads a missed word again.
 
+Kernel clock gate
+~~~~~~~~~~~~~~~~~
+
+Every register of the kernel, from the input register to the output
+register, runs on one gated clock (``u_gate`` in ``rdoq_kernel``). The gate's
+enable is the OR of the signals below, and an edge passes the gate only at
+the end of a cycle in which the enable is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - High while
+   * - ``in_valid``
+     - the row pass or the column pass offers a vector
+   * - ``valid0``
+     - the input register holds a vector, for both passes of an eight-point
+       one
+   * - ``valid1`` to ``valid4``
+     - the registers after stages A, B, H and K hold a vector
+   * - ``out_valid``
+     - the output register holds a result
+   * - ``rst``
+     - the lane's reset is asserted
+
+``scan_en`` drives the gate's test enable, so every edge passes in mode
+``shift``.
+
+In every other cycle the gate is closed and no register of the kernel
+changes. Its users then see ``out_valid`` low and ``in_ready`` high, and
+``out_data`` and ``out_tag`` hold the last result. The row pass and the
+coefficient records take ``out_data`` and ``out_tag`` only with
+``out_valid``, so nothing downstream depends on the gate.
+
+The testbench judges the ports alone, and the gate changes none of them, so
+a second testbench (``rdoq_gate_tb``) runs the same tests with a checker on
+every kernel gate. In every cycle in mode ``func`` in which the engine
+holds no block and ``rst_n`` has been high for more than 16 cycles, the
+enable of every lane's kernel gate must be low. The engine holds no block
+once every record, level beat and coefficient beat of the blocks sent has
+left and no beat has been offered for 8 cycles.
+
 Memories
 --------
 
@@ -411,6 +453,12 @@ and routing blockages on every layer and no power straps.
 - Pins: residual and decision on the west edge, levels on the south edge under
   the corner square, coefficients on the two notch edges, ring, clocks, resets
   and scan on the north edge of the west leg.
+- The coefficient pins are placed two tracks short of the notch's blockage,
+  so that the block's router reaches them clear of it. A metal-only ECO on the
+  routed layout (``make eco``) then extends each pin on its own layer and
+  track to the notch edge, and the released layout and its abstract carry the
+  extended pins. The blockage stays in the layout as a keep-out for the
+  block's own router, and the abstract leaves the notch open for the pipe.
 - Size. With three lanes the macros take 7,286 um2 (8 x 702.2, 6 x 234.1,
   3 x 87.8). With ``A_c`` the synthesized cell area, the L's core is
   ``(A_c + 7,286) / 0.54`` at the starting utilization of 54%, and ``S`` is the

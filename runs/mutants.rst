@@ -19,9 +19,106 @@ no run checked. The workload run now fails above 72 cycles a block and the
 latency run above 120 cycles, the specification's limits, and the CI run on
 ``192e588`` no longer lists it.
 
+Survivor 96
+-----------
+
 Survivor 96 keeps the kernel's clock gate open when the pipeline is empty.
-We read the kernel and its two users, the row and column passes: they take
-the kernel's data only with its valid bit, which the gate does not change, so
-the mutant changes power only and no test of the outputs can catch it. The
-proof that would set it aside did not finish within its minute, and nothing
-here proves it either. It stays as a listed survivor.
+We read the kernel and its users, the row pass and the coefficient records:
+they take the kernel's data only with ``out_valid``, which the gate does not
+change, so the mutant changes power only and no port shows it in any cycle.
+The specification now states the gate's rule (Darjeeling-RDOQ
+specification, Kernel clock gate): the enable is ``in_valid``, any
+stage's valid bit, ``out_valid`` or the lane's reset, ``scan_en`` is the test
+enable, and while the gate is closed no kernel register changes.
+
+We first put the check into the bench, as a checker bound into the kit's
+clock-gate cell. The RTL, sign-off's mutant netlist and the layout's
+netlists all keep that cell under its RTL name
+(``gen_lane[N].u_lane.u_transform.u_kernel.u_gate.u_icg``), so one checker
+would serve every form. Sign-off's design check refuses any bench that
+reaches inside the design:
+
+.. code-block:: text
+
+    FAIL  design       13 of 14 items passed, 13 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/rdoq_tb.sv:1471 bind ICGx1_ASAP7_75t_R
+
+No bench that sign-off accepts can therefore catch survivor 96, and it stays
+a listed survivor. The checker now sits in a testbench of its own,
+``rdoq_gate_tb`` (``tb/rdoq_gate_tb.sv``), which runs ``rdoq_tb`` as an
+instance with the same tests and is not one of sign-off's benches. At the
+bench's strobe, in every cycle in which the engine holds no block (no
+record or beat outstanding, no beat offered for 8 cycles) and ``rst_n`` has
+been high for more than 16 cycles, it fails the run when a kernel gate's
+enable is high and ``scan_en`` is low. It also fails when it finds other
+than ``LANES`` kernel gates, or when a run has no idle cycle.
+
+It was run on three inputs, each with the 12 runs of the bench (Verilator
+as sign-off builds it, and the four-state simulator from the project's
+simulation macro):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Verilator
+     - Four-state simulator
+   * - frozen RTL
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - RTL copy, ``valid0 | valid1 | valid2`` replaced by 1 in the kernel
+     - 12 of 12 fail
+     - 12 of 12 fail
+   * - sign-off's mutant netlist, ``+signoff_mutant=96``
+     - latency and types runs tried, both fail, and both pass with no
+       mutant on
+     - not run
+
+Every failing run stops at the error limit. The first error comes at cycle
+87, while the tables are loaded and no block has been sent, and at cycle 536
+in the run that starts without a reset:
+
+.. code-block:: text
+
+    kernel clock gates: 3 found
+    ERROR: kernel clock gate enabled (1) while the engine is idle, in rdoq_gate_tb.u_tb.dut.gen_lane[2].u_lane.u_transform.u_kernel.u_gate.u_icg.u_gate_check (cycle 87,                87350)
+    BENCH FAIL: too many errors
+
+With the match text of the kernel gates spoiled, the latency run fails with
+``0 kernel clock gates found, 3 expected``.
+
+The bench that sign-off runs is unchanged. The mutant run after this work,
+``signoff run signoff/rdoq.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/signoff/gate_mutants``, took 9 min 22 s:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 560 s
+            note: survivor 96 (control): rtl/rdoq_kernel.sv:661: 'valid0 | valid1 | valid2' stuck at 1, in the logic of gen_lane[2].u_lane.u_transform.u_kernel.busy
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``gate_mutants`` run
+   * - all modules
+     - 30 of 30 caught, 1 more proved equivalent
+   * - control logic
+     - 19 of 20 caught, survivor 96
+   * - coverage, lines
+     - 1,723 of 1,730 (99.6%)
+   * - coverage, branches
+     - 731 of 735 (99.5%)
+
+A run of the same checks before this work (``--only design,mutants``) gave
+the same mutant counts and the same survivor.
+
+``make gate-bench`` runs ``rdoq_gate_tb`` with the bench's 12 runs in the
+four-state simulator (12 of 12 pass, 15 s), and ``make gate-bench-selftest``
+holds the kernel gate open on a copy of the RTL (``valid0 | valid1 | valid2``
+replaced by 1) and must see the latency run fail on the check. CI and
+``make signoff`` run both.
+
+Not run: ``rdoq_gate_tb`` on a synthesized or routed netlist. Sign-off's
+gate-level runs were not repeated for this change, because its bench did not
+change.
