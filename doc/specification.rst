@@ -521,11 +521,10 @@ The critical paths, by the plan:
 - the broadcast to the far lanes, cut by the corner stage.
 
 Synthesis keeps every register, so each far lane has its own copy of the
-corner stage, placed between the front end and its lane. Sign-off's rtl check
-pairs registers from free start values and cannot pair the far lanes' kernel
-registers, so it fails on the registers behind the stage unless the stage is
-listed as retimed. The equivalence check of the placed netlist from reset
-proves those registers, and the entry stays.
+corner stage, placed between the front end and its lane. The stage's one-bit
+signals are packed vectors, one bit a lane, because an unpacked array of
+single bits is numbered in opposite orders by synthesis and by sign-off's
+RTL reader, which then pairs lane 0's registers with lane 2's.
 
 Port budgets are the outside delays of the interface note's ports, counted
 from the mean clock arrival at our registers: 400 ps on residuals, 550 ps on

@@ -134,15 +134,15 @@ module rdoq
   // CORNER STAGE
   // The far lanes get the broadcast and return their credits through one
   // more register. The front end counts a slot free only on arrival.
-  logic                 lane_beat_valid [LANES];
-  logic                 lane_beat_first [LANES];
-  logic                 lane_beat_last [LANES];
+  logic [LANES-1:0]     lane_beat_valid;
+  logic [LANES-1:0]     lane_beat_first;
+  logic [LANES-1:0]     lane_beat_last;
   logic [47:0]          lane_beat_data [LANES];
-  logic                 lane_blk_size [LANES];
-  logic                 lane_blk_plane [LANES];
+  logic [LANES-1:0]     lane_blk_size;
+  logic [LANES-1:0]     lane_blk_plane;
   logic [15:0]          lane_blk_lambda [LANES];
   logic [3:0]           lane_blk_type [LANES];
-  logic                 lane_step_valid [LANES];
+  logic [LANES-1:0]     lane_step_valid;
   logic [63:0]          lane_step_data [LANES];
   logic [LANES-1:0]     lane_credit_return;
 

@@ -1,8 +1,9 @@
 Corner stage registers
 ======================
 
-The ``[[retimed]]`` entry in the sign-off configuration says that synthesis
-joins the corner stage's registers of the two far lanes. We read the layout
+Up to release 1.0 a ``[[retimed]]`` entry in the sign-off configuration
+said that synthesis joins the corner stage's registers of the two far lanes.
+Release 1.1 removes it (below). We read the layout
 of record (the clean build of the frozen RTL, signed off at +11.8 ps setup
 and +5.5 ps hold) to see whether it does, and what the stage buys.
 
@@ -147,24 +148,76 @@ fails:
         note: 1190 registers of the RTL have no partner: gen_lane[2].u_lane.u_transform.u_kernel.b_rows[849], ...
         note: 1190 registers of the final netlist have no partner: gen_lane[0].u_lane.u_transform.u_kernel.r1_v[0][0], ...
 
-Every differing register lies in lane 0 or lane 2, behind the corner stage,
-and the check pairs 1,190 kernel registers on each side with nothing. It
-compares next states from matching but free register values, so registers
-that it cannot pair leave their fan-out unproved. With the corner stage
-listed as retimed the same layout passed (run of record). The equivalence
-check of the placed netlist against the RTL from reset (``make equiv``)
-proves every register. Why the pairing fails in the far lanes was not found.
+Every differing register lies in lane 0 or lane 2, behind the corner stage.
 
-We keep the entry, with its reason changed to what was measured: the stage's
-registers are apart, and the entry stands for the rtl check's pairing, which
-the proof from reset covers.
+Why the pairing failed
+----------------------
+
+The release 1.1 runs below are ``--only rtl`` on the release 1.0 layout
+(final DEF unchanged), each with its own ``--out`` folder under
+``build/signoff/``. The check's own list (``points.txt``) and its RTL reader
+(``read_slang``, ``flatten``, ``rename -enumerate``, rerun into a scratch
+folder to read the names) show the cause.
+
+The pairing fails at the corner stage itself. Five of its arrays held one bit
+a lane (``lane_beat_valid``, ``lane_beat_first``, ``lane_blk_size``,
+``lane_blk_plane`` and ``lane_step_valid``, declared ``logic x [LANES]``). The
+check's RTL reader flattens such an array with element 0 at the top, so lane
+0's register is ``lane_beat_first[2]`` there, while synthesis names it
+``lane_beat_first[0]``:
+
+::
+
+    RTL reader:  gen_lane[0].u_lane.beat_first ... lane_beat_first[2]
+    final DEF:   - lane_beat_first\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 90990 157410 ) S ;
+
+The check therefore paired lane 0 of the RTL with lane 2 of the netlist. Both
+copies load the same broadcast bit, so their own next states were proved and
+none of them appears in ``points.txt``. The swap shows only in what they
+feed, such as ``differs registers
+gen_lane[0].u_lane.u_transform.u_row_pass.beat_count``, which reads only the
+reset, ``beat_valid``, ``beat_first`` and itself. The kernel's stage
+registers carry other names on the two sides in every lane (``b_rows``,
+counted over the whole array, against ``r1_v[0][0]``) and are paired by next
+state, which fails once their inputs differ. That gives the 1,190 registers
+without a partner on each side. Lane 1 reads the front end directly and
+pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change (no entry unless noted)
+     - rtl
+   * - ``rtl_noret``
+     - none
+     - fail, 2,108 of 14,558 registers differ
+   * - ``rtl_part_beat``, ``_blk``, ``_step``
+     - entry with one group of the stage only
+     - fail, 1,876, 2,108 and 1,584 differ
+   * - ``rtl_swap1``
+     - DEF copy with the five arrays' names swapped between lanes 0 and 2
+     - pass
+   * - ``rtl_fix_record``
+     - the five arrays and ``lane_beat_last`` declared ``logic [LANES-1:0]``
+     - pass, 733 s
+   * - ``rtl_narrow``
+     - entry with the five arrays only
+     - pass
+
+With the arrays packed, a packed bit ``i`` is lane ``i`` on both sides.
+Synthesis gives the same netlist byte for byte, so the layout of record
+stands. The RTL change is in ``rtl/rdoq.sv``, with this record as its
+reason, and the ``[[retimed]]`` entry is removed: nothing is retimed, and its
+names also matched the front end's 137 broadcast registers, which the RTL
+names ``lane_*[1]``. A run of the function checks, the equivalence check and
+the rtl check without the entry follows in the release 1.1 record.
 
 Open points
 -----------
 
-- Why the rtl check cannot pair the far lanes' kernel registers was not
-  found; the first full pass put it down to a join that this netlist does
-  not have.
+- Why the check pairs the same unpacked names correctly in a small scratch
+  design with the same corner structure (about 400 registers) was not found.
 - Only the worst path of each group was read for wire delay. The output net
   lengths leave out the repair buffers further along the broadcast.
 - The scratch synthesis was not placed, and its join was not checked for

@@ -85,11 +85,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# SYNTHESIS
-[[retimed]]
-registers = ["lane_beat_*", "lane_blk_*", "lane_step_*"]
-reason = "the rtl check pairs registers from free start values and leaves the far lanes behind the corner stage unpaired (2,108 registers differ without this entry); each far lane keeps its own stage registers, and the equivalence check of the placed netlist proves them from reset"
-
 # HAND-OFF VIEWS
 # Written by make handoff from the final layout; make views copies them here.
 [[rebuilt]]
