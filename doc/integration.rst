@@ -30,9 +30,9 @@ ones are built only.
    * - abstract
      - ``rdoq.lef`` (``views/rdoq.lef``)
      - 99 kB
-   * - timing, one model a corner
-     - ``lib/rdoq_SS.lib``, ``_TT``, ``_FF`` (``views/``)
-     - 346 kB each
+   * - timing, a late and an early model a corner
+     - ``lib/rdoq_SS_max.lib``, ``lib/rdoq_SS_min.lib``, ``_TT``, ``_FF`` (``views/``)
+     - 1.0 MB each
    * - parasitics, one file a corner
      - ``spef/rdoq_SS.spef``, ``_TT``, ``_FF``
      - 207.4 MB each
@@ -43,21 +43,56 @@ ones are built only.
      - ``macro_clock.txt`` (``views/``)
      - 4 kB
 
-The kit has one extraction rule set, so the three SPEF files are equal. Each
-Liberty model is written in a session that loads only its own corner, from
-the functional constraints without ``set_driving_cell``. The models carry the
-ports' setup, hold and clock-to-output arcs against ``clk`` and ``ring_clk``
-and the clock pins' capacitance (``clk`` 1.3 to 1.6 fF, ``ring_clk`` 10.5 to
-10.8 fF). They hold no on-chip variation derate, so the top must apply its
-own. The hand-off SDC is the committed SDC as sign-off reads it, written out
-flat with numbers, and it names the reference register whose clock arrival
-stands for the mean.
+The kit has one extraction rule set, so the three SPEF files are equal.
 
-``make handoff-liberty-check`` times each model in a small top and compares
-every port's slack with the flat netlist and SPEF at the same corner. Inputs
-agree within 0.01 ps. Outputs differ by up to 15.2 ps (``res_ready`` hold at SS), because the model holds
-one clock-to-output delay for both setup and hold, so the top should keep
-15 ps of margin on output hold.
+Each corner has a late model (``rdoq_SS_max.lib``) and an early model
+(``rdoq_SS_min.lib``). Both are measured on the flat netlist and SPEF with
+sign-off's derates, in a session that loads that corner alone, from the
+functional constraints without ``set_driving_cell``. The late model holds the
+latest clock-to-output delays and the early model the earliest, which differ
+by 19 to 86 ps at this layout. The setup and hold constraints are the same in
+both, because each already pairs the late data with the early capture clock
+or the reverse. Clock uncertainty is left out, since the top's SDC adds its
+own. The tables run over the clock pin's slew (0 to 80 ps), the data pin's
+slew (0 to 320 ps) and the output load (1.25 to 80 fF), and the hand-off
+SDC's zero slew and 10 fF load are points of every table. The models also
+carry each input's capacitance, the clock pins' insertion range to the
+registers as clock tree path arcs, and the resets' arcs.
+
+A top reads both models of a corner and keeps its own derates off the
+block's instance, because the models already hold sign-off's derates:
+
+::
+
+    read_liberty -max rdoq_SS_max.lib
+    read_liberty -min rdoq_SS_min.lib
+    # after the top's own set_timing_derate commands
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_rdoq]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_rdoq]
+    set_timing_derate -cell_check -early 1.0 [get_cells u_rdoq]
+    set_timing_derate -cell_check -late 1.0 [get_cells u_rdoq]
+
+The top's derates then apply to its own cells and nets only. Derating the
+instance as well would move the block's output slacks by about 20 ps at SS.
+A top that reads the late model alone times output hold with the late
+delays, which is optimistic by the difference given above.
+
+The resets' setup arcs hold the path and the register's margin without clock
+latency, because the hand-off SDC bounds both resets with ``set_max_delay
+-ignore_clock_latency``. A top that times the resets as ordinary clocked
+inputs finds them pessimistic by the block's insertion delay.
+
+``make handoff-liberty-check`` times both models of each corner in a small
+top with the hand-off SDC, and compares every port's setup and hold slack
+with the flat netlist and SPEF at the same corner, both with derates. It
+fails above 0.5 ps. The resets' paths to the valid outputs are left out on
+both sides, because under their bound the timer takes the output delay
+without its reference register's arrival, which a top that holds the SDC's
+delays as numbers cannot do. Note that the flat timing takes the reference
+register's late arrival for ``-max`` port delays and its early arrival for
+``-min`` ones, at outputs too (34.5 ps apart at SS for ``clk``), and the
+check follows it. For the pipe's output timing that reading is optimistic by
+that difference, a property of the hand-off SDC rather than of the models.
 
 Placement in the pipe
 ---------------------

@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
-#   handoff-timing          the routed database, DEF and GDS, the final netlist, one SPEF and one
-#                           Liberty model a corner, one SDC a mode and the macro clock table,
-#                           all into $(BUILD_DIR)/handoff
+#   handoff-timing          the routed database, DEF and GDS, the final netlist, one SPEF and a
+#                           late and an early Liberty model a corner, one SDC a mode and the
+#                           macro clock table, all into $(BUILD_DIR)/handoff
 #   handoff-spef-compare    the hand-off SPEF against sign-off's (SPEF_REFERENCE)
-#   handoff-liberty-check   each corner's model at a small top against the flat netlist and SPEF
-#   handoff-liberty-selftest  the check must refuse a model with one arc spoiled
+#   handoff-liberty-check   each corner's models at a small top against the flat netlist and SPEF
+#   handoff-liberty-selftest  the check must refuse models with one arc spoiled
 # Each timing session holds one corner and one thread; make -j 3 runs the
 # corners side by side.
 HANDOFF         := $(WORK_HOME)/handoff
@@ -13,7 +13,7 @@ HANDOFF_CHECK   := $(HANDOFF_WORK)/check
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_SDC      = $(HANDOFF)/sdc/$(DESIGN)_$(1).sdc
-HANDOFF_LIB      = $(HANDOFF)/lib/$(DESIGN)_$(1).lib
+HANDOFF_LIB      = $(foreach side,max min,$(HANDOFF)/lib/$(DESIGN)_$(1)_$(side).lib)
 HANDOFF_SPEF     = $(HANDOFF)/spef/$(DESIGN)_$(1).spef
 SPEF_REFERENCE  ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 
@@ -33,25 +33,25 @@ handoff-macro-clock: $(HANDOFF)/macro_clock.txt
 
 # LAYOUT AND NETLIST
 # Copies of the signed-off layout and the final netlist with scan.
-$(HANDOFF)/$(DESIGN).odb: $(WORK_HOME)/final.done
+$(HANDOFF)/$(DESIGN).odb: $(RELEASE_DONE)
 	@mkdir -p $(dir $@)
-	cp $(RESULTS)/6_final.odb $@
+	cp $(RELEASE_ODB) $@
 
-$(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/$(DESIGN).%: $(WORK_HOME)/final.done
+$(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds: $(HANDOFF)/$(DESIGN).%: $(RELEASE_DONE)
 	@mkdir -p $(dir $@)
-	cp $(FINAL_DIR)/$(DESIGN).$* $@
+	cp $(RELEASE_DIR)/$(DESIGN).$* $@
 
-$(HANDOFF)/$(DESIGN).v: $(WORK_HOME)/final.done
+$(HANDOFF)/$(DESIGN).v: $(RELEASE_DONE)
 	@mkdir -p $(dir $@)
-	cp $(RESULTS)/6_final.v $@
+	cp $(RELEASE_NETLIST) $@
 
 # PARASITICS
-# Extracted from the final DEF as sign-off extracts it. The rules hold one
+# Extracted from the released DEF as sign-off extracts it. The rules hold one
 # model, so the three corners get the same file; its date is cleared so that
 # the text repeats.
-$(HANDOFF_WORK)/$(DESIGN).spef: $(WORK_HOME)/final.done scripts/extract_spef.tcl
+$(HANDOFF_WORK)/$(DESIGN).spef: $(RELEASE_DONE) scripts/extract_spef.tcl
 	@mkdir -p $(dir $@)
-	EXTRACT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$(FINAL_DIR)/$(DESIGN).def EXTRACT_CUTS="$(CUT_RESISTANCE)" \
+	EXTRACT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$(RELEASE_DEF) EXTRACT_CUTS="$(CUT_RESISTANCE)" \
 		EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$@.new \
 		$(OPENROAD) -exit -no_init -threads 1 scripts/extract_spef.tcl > $(HANDOFF_WORK)/extract.log 2>&1 || \
 		{ tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
@@ -82,9 +82,9 @@ $(HANDOFF_WORK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # The timer reads each mode's SDC on the netlist before the tree is known and
 # writes it back flat; handoff_sdc.py then drops the driving cells, which
 # the model would count into every arc, and names the reference register.
-$(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(WORK_HOME)/final.done constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(RELEASE_DONE) constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(dir $@)
-	HANDOFF_LIBS="$(SYNTH_LIBS)" HANDOFF_NETLIST=$(RESULTS)/6_final.v HANDOFF_TOP=$(DESIGN) \
+	HANDOFF_LIBS="$(SYNTH_LIBS)" HANDOFF_NETLIST=$(RELEASE_NETLIST) HANDOFF_TOP=$(DESIGN) \
 		HANDOFF_SDC=constraints/$(DESIGN)_$*.sdc HANDOFF_OUT=$@.new \
 		$(STA) -no_init -exit -threads 1 scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || \
 		{ tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
@@ -100,95 +100,93 @@ $(HANDOFF)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/$(DESIGN)_%.sdc scripts/handoff_
 		--arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/arrivals.tsv)
 
 # CORNER SESSIONS
-# Each corner's model, its register clock arrivals and, at SS and FF, the
+# Each corner's models, its register clock arrivals and, at SS and FF, the
 # macro clock rows, in a session that loads that corner alone.
-corner_session = HANDOFF_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN).def \
+corner_session = HANDOFF_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" HANDOFF_DEF=$(RELEASE_DEF) \
 	HANDOFF_LIBS="$(call corner_libs,$(1))" HANDOFF_SPEF=$(call HANDOFF_SPEF,$(1)) HANDOFF_CORNER=$(1) \
 	SIGNOFF_HOME=$(SIGNOFF_HOME) $(OPENROAD) -exit -no_init -threads 1 scripts/handoff_corner.tcl
 
 define corner_rules
 $(HANDOFF_WORK)/$(1)/corner.done: $(call HANDOFF_SPEF,$(1)) $(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc \
-		scripts/handoff_corner.tcl $(call corner_libs,$(1))
+		scripts/handoff_corner.tcl scripts/handoff_liberty.tcl $(call corner_libs,$(1))
 $(HANDOFF_CHECK)/$(1)/flat.done: $(call HANDOFF_SPEF,$(1)) $(call HANDOFF_SDC,func) \
 		scripts/handoff_corner.tcl $(call corner_libs,$(1))
+
+# The model's first comment names its target; nothing in it names a date or
+# a path.
+$(HANDOFF)/lib/$(DESIGN)_$(1)_%.lib: $(HANDOFF_WORK)/$(1)/model_%.lib
+	@mkdir -p $$(dir $$@)
+	{ echo "/* Written by make handoff (handoff-timing): $(DESIGN) at $(1), $$(model_$$*), from the released layout and its SPEF */"; \
+		cat $$<; } > $$@.new
+	@if grep -n '/work/\|/var/\|/tmp/' $$@.new; then echo "Error: a path in $$@"; exit 1; fi
+	mv $$@.new $$@
 endef
+model_max := late delays for read_liberty -max
+model_min := early delays for read_liberty -min
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_rules,$(corner))))
 
 $(HANDOFF_WORK)/%/corner.done:
 	@mkdir -p $(dir $@)
 	rm -f $@
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc HANDOFF_MODEL=$(dir $@)model.lib \
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc \
+		HANDOFF_MODEL_MAX=$(dir $@)model_max.lib HANDOFF_MODEL_MIN=$(dir $@)model_min.lib \
 		HANDOFF_ARRIVALS=$(dir $@)arrivals.tsv $(if $(filter SS FF,$*),HANDOFF_MACROS=$(dir $@)macros.tsv) \
 		$(call corner_session,$*) > $(dir $@)corner.log 2>&1 || { tail -20 $(dir $@)corner.log; exit 1; }
 	touch $@
 
-$(HANDOFF_WORK)/%/arrivals.tsv $(HANDOFF_WORK)/%/model.lib: $(HANDOFF_WORK)/%/corner.done ;
+$(HANDOFF_WORK)/%/arrivals.tsv $(HANDOFF_WORK)/%/model_max.lib $(HANDOFF_WORK)/%/model_min.lib: $(HANDOFF_WORK)/%/corner.done ;
 $(HANDOFF_WORK)/%/macros.tsv: $(HANDOFF_WORK)/%/corner.done ;
-
-# The model's first comment names its target; nothing in it names a date or
-# a path.
-$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_WORK)/%/model.lib
-	@mkdir -p $(dir $@)
-	{ echo "/* Written by make handoff (handoff-timing): $(DESIGN) at $*, from the final layout and its SPEF */"; \
-		cat $<; } > $@.new
-	@if grep -n '/work/\|/var/\|/tmp/' $@.new; then echo "Error: a path in $@"; exit 1; fi
-	mv $@.new $@
 
 $(HANDOFF)/macro_clock.txt: $(HANDOFF_WORK)/SS/macros.tsv $(HANDOFF_WORK)/FF/macros.tsv scripts/handoff_macro_table.py
 	python3 scripts/handoff_macro_table.py handoff-timing $@ \
 		SS=$(HANDOFF_WORK)/SS/macros.tsv FF=$(HANDOFF_WORK)/FF/macros.tsv
 
 # LIBERTY CHECK
-# Each corner's model stands as one cell in a top with the block's own ports
+# Each corner's models stand as one cell in a top with the block's own ports
 # and the hand-off SDC of the functional mode, its reference registers
-# replaced by their clock arrivals in the flat timing. Every port's setup and
-# hold slack must agree with the flat netlist's and SPEF's. The model holds
-# no derate, so both sides are compared without one; the figures with
-# sign-off's derates are reported beside them.
-# Input checks come from the same search as the flat timing and agree to
-# rounding. An output's clock-to-output arc is one max delay, its driving cell
-# evaluated again on a lumped load, which is judged for hold too: at this
-# layout that moved output slacks by up to 14.5 ps either way, hence the
-# wider output tolerance. A model with the wrong corner's delays is off by
-# 100 ps and more.
-LIBERTY_TOLERANCE        ?= 2
-LIBERTY_OUTPUT_TOLERANCE ?= 20
+# replaced by their clock arrivals in the flat timing. The top reads the late
+# model with -max and the early one with -min and sets its instance's derate
+# to 1, because the models already hold sign-off's derates. Every port's
+# setup and hold slack must agree with the flat netlist's and SPEF's, with
+# derates, within LIBERTY_TOLERANCE.
+# The tables hold the SDC's zero slews and 10 fF load as points, so the check
+# reads them without interpolation and the two sides agreed to the 0.01 ps
+# of rounding at every corner. The tolerance leaves room for the timer's
+# incremental rounding on another layout and stays under the 2 ps that the
+# release asks for. A model with the wrong corner's delays is off by 100 ps
+# and more.
+LIBERTY_TOLERANCE ?= 0.5
 
 $(HANDOFF_CHECK)/%/flat.done:
 	@mkdir -p $(dir $@)
 	rm -f $@
 	HANDOFF_SDC=$(call HANDOFF_SDC,func) HANDOFF_PORTS=$(dir $@)ports.tsv HANDOFF_REFERENCES=$(dir $@)references.tsv \
-		HANDOFF_PORTS_UNDERATED=$(dir $@)ports_underated.tsv HANDOFF_REFERENCES_UNDERATED=$(dir $@)references_underated.tsv \
 		$(call corner_session,$*) > $(dir $@)flat.log 2>&1 || { tail -20 $(dir $@)flat.log; exit 1; }
 	touch $@
 
-# A model, a flat folder and the corner: the table of both derate settings,
-# failing on the underated one.
-liberty_check = (for derate in 0 1; do \
-	suffix=$$([ $$derate = 1 ] || echo _underated); \
-	env CHECK_MODEL=$(1) CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_SDC=$(call HANDOFF_SDC,func) \
-	CHECK_REFERENCES=$(2)/references$$suffix.tsv CHECK_FLAT=$(2)/ports$$suffix.tsv CHECK_CORNER=$(3) \
-	CHECK_DERATE=$$derate $$([ $$derate = 1 ] || echo CHECK_TOLERANCE=$(LIBERTY_TOLERANCE) \
-	CHECK_OUTPUT_TOLERANCE=$(LIBERTY_OUTPUT_TOLERANCE)) \
-	CHECK_WORK=$(dir $(1)) CHECK_REPORT=$(dir $(1))table$$suffix.txt \
-	$(STA) -no_init -exit -threads 1 scripts/handoff_liberty_check.tcl || exit 1; done)
+# The late and early models, the flat folder, the corner and the folder for
+# the top and its table
+liberty_check = env CHECK_MODEL_MAX=$(1) CHECK_MODEL_MIN=$(2) CHECK_NETLIST=$(RELEASE_NETLIST) \
+	CHECK_SDC=$(call HANDOFF_SDC,func) CHECK_REFERENCES=$(3)/references.tsv CHECK_FLAT=$(3)/ports.tsv \
+	CHECK_CORNER=$(4) CHECK_TOLERANCE=$(LIBERTY_TOLERANCE) CHECK_WORK=$(5) CHECK_REPORT=$(5)/table.txt \
+	$(STA) -no_init -exit -threads 1 scripts/handoff_liberty_check.tcl
 
 $(HANDOFF_CHECK)/%/check.done: $(HANDOFF_CHECK)/%/flat.done $(call HANDOFF_LIB,%) scripts/handoff_liberty_check.tcl
 	rm -f $@
-	@mkdir -p $(HANDOFF_CHECK)/$*/model
-	cp $(call HANDOFF_LIB,$*) $(HANDOFF_CHECK)/$*/model/$(DESIGN).lib
-	@$(call liberty_check,$(HANDOFF_CHECK)/$*/model/$(DESIGN).lib,$(HANDOFF_CHECK)/$*,$*) \
+	@$(call liberty_check,$(word 1,$(call HANDOFF_LIB,$*)),$(word 2,$(call HANDOFF_LIB,$*)),$(HANDOFF_CHECK)/$*,$*,$(HANDOFF_CHECK)/$*) \
 		> $(HANDOFF_CHECK)/$*/check.log 2>&1; status=$$?; grep -v '^Warning' $(HANDOFF_CHECK)/$*/check.log; exit $$status
 	touch $@
 
 handoff-liberty-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner)/check.done)
 
-# A copy of the SS model with the clock-to-output of coef_last raised by
-# 50 ps must fail the check on that port, for setup and hold.
+# Copies of the SS models with the clock-to-output of coef_last raised by
+# 50 ps must fail the check on that port, for setup by the late model and
+# for hold by the early one.
 handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
 	@mkdir -p $(HANDOFF_CHECK)/selftest
-	python3 scripts/spoil_liberty.py $(call HANDOFF_LIB,SS) $(HANDOFF_CHECK)/selftest/$(DESIGN).lib coef_last 50
-	@if $(call liberty_check,$(HANDOFF_CHECK)/selftest/$(DESIGN).lib,$(HANDOFF_CHECK)/SS,SS) \
+	python3 scripts/spoil_liberty.py $(word 1,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/$(DESIGN)_max.lib coef_last 50
+	python3 scripts/spoil_liberty.py $(word 2,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/$(DESIGN)_min.lib coef_last 50
+	@if $(call liberty_check,$(HANDOFF_CHECK)/selftest/$(DESIGN)_max.lib,$(HANDOFF_CHECK)/selftest/$(DESIGN)_min.lib,$(HANDOFF_CHECK)/SS,SS,$(HANDOFF_CHECK)/selftest) \
 		> $(HANDOFF_CHECK)/selftest/check.log 2>&1; then \
 		echo "FAIL: the Liberty check passed a spoiled model"; exit 1; fi
 	@grep -q "^  coef_last max: model" $(HANDOFF_CHECK)/selftest/check.log && \
@@ -201,4 +199,4 @@ handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
 # The corner sessions' and the SDC reader's outputs stay for inspection.
 .SECONDARY: $(HANDOFF_WORK)/$(DESIGN).spef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(DESIGN)_$(mode).sdc $(HANDOFF_WORK)/$(DESIGN)_$(mode).nodrive.sdc) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/$(corner)/,model.lib arrivals.tsv macros.tsv))
+	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/$(corner)/,model_max.lib model_min.lib arrivals.tsv macros.tsv))

@@ -22,12 +22,6 @@ sta::set_gated_clk_checks_enabled 1
 set corner $::env(HANDOFF_CORNER)
 set block [ord::get_db_block]
 
-# LIBERTY MODEL
-# The timer sets the port delays and derates aside while it writes the model.
-if {[info exists ::env(HANDOFF_MODEL)]} {
-  write_timing_model -library_name rdoq_$corner -cell_name rdoq $::env(HANDOFF_MODEL)
-}
-
 # REGISTER CLOCK ARRIVALS
 # The port budgets count from the register nearest the mean clock arrival at
 # every corner. Each session lists its own corner's arrivals, measured as
@@ -157,18 +151,29 @@ proc port_slacks {file} {
   close $out
 }
 
-# The resets' bounds ignore clock latency, which a model cannot hold, so
-# their paths leave the comparison on both sides.
-if {[info exists ::env(HANDOFF_PORTS)]} {
-  set stream [open $::env(HANDOFF_SDC)]
+# The ports that the SDC bounds without clock latency: the resets
+proc bound_ports {sdc} {
+  set stream [open $sdc]
+  set ports {}
   foreach line [split [string map [list "\\\n" " "] [read $stream]] \n] {
     if {[string match "*-ignore_clock_latency*" $line] && ![regexp {get_(cells|pins)} $line]} {
       foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
-        set_false_path -from [get_ports $port]
+        lappend ports $port
       }
     }
   }
   close $stream
+  lsort -unique $ports
+}
+
+# Under their bounds the timer takes an output delay without its reference
+# register's arrival, which a top that holds the SDC's delays as numbers
+# cannot follow, so the resets' paths to the outputs leave the comparison on
+# both sides.
+if {[info exists ::env(HANDOFF_PORTS)]} {
+  foreach port [bound_ports $::env(HANDOFF_SDC)] {
+    set_false_path -from [get_ports $port] -to [all_outputs]
+  }
   port_slacks $::env(HANDOFF_PORTS)
 }
 
@@ -193,11 +198,9 @@ if {[info exists ::env(HANDOFF_REFERENCES)]} {
   reference_arrivals $::env(HANDOFF_REFERENCES)
 }
 
-# UNDERATED PORT SLACKS
-# The Liberty model carries no derate, so its own check compares both views
-# without one too.
-if {[info exists ::env(HANDOFF_PORTS_UNDERATED)]} {
-  unset_timing_derate
-  port_slacks $::env(HANDOFF_PORTS_UNDERATED)
-  reference_arrivals $::env(HANDOFF_REFERENCES_UNDERATED)
+# LIBERTY MODELS
+# Last, because the measurement changes the port slews, loads, uncertainty
+# and exceptions.
+if {[info exists ::env(HANDOFF_MODEL_MAX)]} {
+  source [file join [file dirname [info script]] handoff_liberty.tcl]
 }

@@ -1,7 +1,9 @@
 # TOP LEVEL
 # A wrapper with the block's own ports holds one instance of the Liberty
-# model, so that every port net of the top is a pin of the model.
-read_liberty $::env(CHECK_MODEL)
+# models, late and early, so that every port net of the top is a pin of the
+# model.
+read_liberty -max $::env(CHECK_MODEL_MAX)
+read_liberty -min $::env(CHECK_MODEL_MIN)
 
 set stream [open $::env(CHECK_NETLIST)]
 set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\S+)\s*;} [read $stream 2000000]]
@@ -31,7 +33,9 @@ link_design rdoq_top
 # CONSTRAINTS
 # The hand-off SDC, less what names objects inside the block. A port delay
 # counted from a register inside takes that register's clock arrival in the
-# flat timing: early for a hold launch and a setup capture, late otherwise.
+# flat timing, late for -max and early for -min. That is how the timer reads
+# a reference pin, at outputs too, where the setup capture then counts from
+# the late arrival and the hold capture from the early one.
 set references {}
 set stream [open $::env(CHECK_REFERENCES)]
 foreach line [split [string trim [read $stream]] \n] {
@@ -48,22 +52,24 @@ foreach line [split $text \n] {
   if {[regexp {^\s*(#|$)} $line] || [string match current_design* $line]} {
     continue
   }
-  if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -(min|max) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
-      $line -> command kind delay middle side rest pin tail]} {
+  if {[regexp {^(set_(input|output)_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+      $line -> command kind delay options pin ports]} {
     lassign [dict get $references $pin] early late
-    if {$kind eq "input"} {
-      set delay [expr {$delay + ($side eq "max" ? $late : $early)}]
-    } else {
-      set delay [expr {$delay - ($side eq "max" ? $early : $late)}]
+    # A delay without -min or -max stands for both
+    set sides [expr {[regexp { -(min|max) } " $options" -> side] ? $side : {max min}}]
+    regsub { -(min|max) } " $options" " " options
+    foreach side $sides {
+      set arrival [expr {$side eq "max" ? $late : $early}]
+      eval "$command [expr {$kind eq "input" ? $delay + $arrival : $delay - $arrival}] [string trim $options] -$side $ports"
     }
-    set line "$command $delay $middle -$side $rest$tail"
+    continue
   } elseif {[regexp {get_(cells|pins|lib_cells|nets)} $line]} {
     continue
   }
+  # The resets' paths to the outputs are left out, as in the flat list
   if {[string match "*-ignore_clock_latency*" $line]} {
     foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
-      dict set excluded $port "bound without clock latency"
-      set_false_path -from [get_ports $port]
+      set_false_path -from [get_ports $port] -to [all_outputs]
     }
   }
   eval $line
@@ -74,12 +80,16 @@ foreach clock [all_clocks] {
   }
 }
 sta::set_analysis_type_cmd on_chip_variation
-if {!$::env(CHECK_DERATE)} {
-  unset_timing_derate
+
+# The models already hold the block's derates, so the SDC's apply to the
+# top's own cells and nets alone.
+foreach type {cell_delay cell_check} {
+  set_timing_derate -$type -early 1.0 [get_cells u_rdoq]
+  set_timing_derate -$type -late 1.0 [get_cells u_rdoq]
 }
 
 # COMPARISON
-# Each port's worst setup and hold slack in the model against the flat
+# Each port's worst setup and hold slack in the models against the flat
 # netlist's, with the worst difference of each port group.
 set flat {}
 set stream [open $::env(CHECK_FLAT)]
@@ -92,26 +102,30 @@ if {![dict size $flat]} {
   error "no port slacks in $::env(CHECK_FLAT)"
 }
 
-# Without tolerances the table is only reported.
-set judged [info exists ::env(CHECK_TOLERANCE)]
-set tolerance(input) [expr {$judged ? $::env(CHECK_TOLERANCE) : "inf"}]
-set tolerance(output) [expr {$judged ? $::env(CHECK_OUTPUT_TOLERANCE) : "inf"}]
+set tolerance $::env(CHECK_TOLERANCE)
 set groups {}
 set failures {}
-# The clock ports carry every path of the block in the flat timing, and the
-# resets' bounds ignore the clock latency that the model's arcs hold: neither
-# has a port budget to compare.
-dict for {port sides} $flat {
+set compared 0
+foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
   if {[dict exists $excluded $port]} {
     continue
   }
   regsub {\[\d+\]$} $port {} group
-  dict for {side slack} $sides {
+  foreach side {max min} {
     set model [get_property [get_ports $port] slack_$side]
-    if {![string is double -strict $model] || abs($model) >= 1e6} {
+    set timed [expr {[string is double -strict $model] && abs($model) < 1e6}]
+    if {![dict exists $flat $port $side]} {
+      if {$timed} {
+        lappend failures [format "%s %s: model %.2f ps, none in the flat timing" $port $side $model]
+      }
+      continue
+    }
+    set slack [dict get $flat $port $side]
+    if {!$timed} {
       lappend failures "$port $side: flat slack $slack ps, none in the model"
       continue
     }
+    incr compared
     set difference [expr {$model - $slack}]
     set key [list $group $side]
     if {![dict exists $groups $key]} {
@@ -120,18 +134,14 @@ dict for {port sides} $flat {
     lassign [dict get $groups $key] worst_flat worst_model worst_difference count
     dict set groups $key [list [expr {min($worst_flat, $slack)}] [expr {min($worst_model, $model)}] \
       [expr {abs($difference) > abs($worst_difference) ? $difference : $worst_difference}] [incr count]]
-    set limit $tolerance([get_property [get_ports $port] direction])
-    if {abs($difference) > $limit} {
+    if {abs($difference) > $tolerance} {
       lappend failures [format "%s %s: model %.2f ps, flat %.2f ps" $port $side $model $slack]
     }
   }
 }
 
 set out [open $::env(CHECK_REPORT) w]
-set title [format "Liberty model against flat timing, %s, %s derates, %s" $::env(CHECK_CORNER) \
-  [expr {$::env(CHECK_DERATE) ? "with" : "without"}] \
-  [expr {$judged ? "tolerance $tolerance(input) ps at inputs and $tolerance(output) ps at outputs" : "reported only"}]]
-puts $out $title
+puts $out [format "Liberty models against flat timing with derates, %s, tolerance %s ps" $::env(CHECK_CORNER) $tolerance]
 puts $out [format "%-16s %-5s %5s %12s %12s %12s" group check ports "flat (ps)" "model (ps)" "worst diff"]
 foreach key [lsort [dict keys $groups]] {
   lassign $key group side
@@ -144,9 +154,6 @@ close $out
 set stream [open $::env(CHECK_REPORT)]
 puts [read $stream]
 close $stream
-if {!$judged} {
-  exit 0
-}
 foreach failure [lrange $failures 0 19] {
   puts "  $failure"
 }
@@ -154,4 +161,4 @@ if {[llength $failures]} {
   puts "FAIL handoff-liberty-check $::env(CHECK_CORNER): [llength $failures] port slacks differ by more than the tolerance"
   exit 1
 }
-puts "PASS handoff-liberty-check $::env(CHECK_CORNER): [expr {[dict size $flat] - [dict size $excluded]}] ports within tolerance"
+puts "PASS handoff-liberty-check $::env(CHECK_CORNER): $compared port slacks within $tolerance ps"
