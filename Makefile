@@ -98,8 +98,9 @@ $(HASHES)/place_checks: $(HASHES)/place FORCE
 	$(call update_hash,$(HASHES)/place scripts/check_sdc.tcl scripts/check_place.tcl $(SDC_FUNC) $(SDC_SHIFT),\
 		$(SYNTH_LIBS))
 
-$(HASHES)/equiv: $(HASHES)/place FORCE
-	$(call update_hash,$(HASHES)/place scripts/eq_netlist.tcl tools/tools.mk,"$(EQ_VERSION)")
+# The reference is the RTL that synthesis read, so the synthesis inputs count too.
+$(HASHES)/equiv: $(HASHES)/place $(HASHES)/synth FORCE
+	$(call update_hash,$(HASHES)/place $(HASHES)/synth scripts/eq_netlist.tcl tools/tools.mk,"$(EQ_VERSION)")
 
 # SYNTHESIS
 # Synthesis reads a copy of the RTL, which the equivalence check takes as its
@@ -290,6 +291,18 @@ notch-picture: $(RELEASE_DONE)
 		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/picture.tcl
 	convert $(NOTCH_PICTURE) -resize 600x600 -colors 64 $(NOTCH_PICTURE)
 	@echo "Picture of the notch corner in $(NOTCH_PICTURE)"
+
+# DRC WINDOWS
+# Sign-off's deck runs on a sample of the die's windows, another for each
+# --seed. The windows that the runs in DRC_RUNS covered, from their clips.
+DRC_RUNS ?= $(sort $(wildcard build/signoff/drc_seed*))
+
+drc-windows: $(RELEASE_DONE)
+	@test -n "$(DRC_RUNS)" || { echo "FAIL drc-windows: no runs in DRC_RUNS"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_windows.py $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(RELEASE_DEF)) \
+		runs/drc_windows.tsv $(DRC_RUNS)
+
+.PHONY: drc-windows
 
 doc-picture:
 	@test -f $(PICTURE) || { echo "Error: no $(PICTURE); run make picture first"; exit 1; }
@@ -482,9 +495,10 @@ signoff: $(RELEASE_DONE)
 .PHONY: scan-shift clock-check clock-check-selftest check-floorplan-final check-floorplan-final-selftest signoff
 
 # HAND-OFF VIEWS
-# make handoff writes every view of the final layout into $(WORK_HOME)/handoff:
-# the database, DEF, GDS and netlist, the abstract, one SPEF and one Liberty
-# model a corner, one SDC a mode and the macro clock table. The small text
+# make handoff writes every view of the released layout into
+# $(WORK_HOME)/handoff: the database, DEF, GDS and netlist, the abstract, one
+# SPEF and a late and an early Liberty model a corner, one SDC a mode and the
+# macro clock table. The small text
 # views are committed in views/ (make views copies them), and sign-off
 # compares them with the ones just built.
 include mk/abstract.mk

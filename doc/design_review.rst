@@ -157,3 +157,66 @@ named by their ``+test`` argument.
        only once written.
      - ``latency`` and ``workload`` (blocks arriving as the previous trellis
        ends)
+
+Hand-off review
+---------------
+
+The release 1.0 views were read against their use at the pipe, and five
+findings went into release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The 83 coefficient pins end two tracks inside the notch edges, and the
+       abstract obstructs the notch on every layer, so neither a top-level
+       route nor an abutting pin of reconstruction reaches them.
+     - high
+     - A metal-only ECO on the routed layout extends each pin on its own
+       layer and track to the notch edge. The abstract obstructs only the L
+       and states the L's corners in its header.
+     - sign-off ``frozen`` (pins alone changed), ``routing`` and ``drc`` on
+       the released layout; ``make pin-trial`` (passes) and
+       ``make pin-trial-1.0`` (fails); ``make handoff-abstract-check`` and
+       its self-test; ``make check-floorplan-final`` with no edge tolerance
+   * - H2
+     - The Liberty models carry no derate and one clock-to-output arc for
+       setup and hold, so the pipe times the boundary up to 38.8 ps more
+       kindly than sign-off.
+     - high
+     - A late and an early model a corner, measured on the flat netlist with
+       sign-off's derates, read with ``-max`` and ``-min``.
+     - ``make handoff-liberty-check`` at SS, TT and FF, 0.5 ps tolerance, and
+       its self-test
+   * - H3
+     - The ``[[retimed]]`` entry names registers that are not retimed. Without
+       it the rtl check leaves 2,108 registers unproved in the far lanes.
+     - medium
+     - The corner stage's one-bit arrays are packed vectors, numbered alike
+       by synthesis and by sign-off's RTL reader. The netlist is unchanged and
+       the entry is removed.
+     - sign-off ``rtl`` and ``equiv`` without the entry;
+       ``runs/retimed.rst``
+   * - H4
+     - Mutant survivor 96 (the kernel's clock gate held open while its
+       pipeline is empty) has no test that can catch it.
+     - low
+     - The specification states when the gate is closed. A second testbench
+       checks every kernel gate's enable in idle cycles; the sign-off bench
+       may read only ports, which the mutant leaves alone.
+     - ``make gate-bench`` and ``make gate-bench-selftest``;
+       ``runs/mutants.rst``
+   * - H5
+     - DRC is quoted as 0 without saying that the deck checks a sample of
+       windows.
+     - low
+     - DRC is quoted with the windows checked, and the release layout is
+       checked with further seeds.
+     - ``signoff run --only drc --seed N``; ``make drc-windows``;
+       ``runs/release_1.1.rst``

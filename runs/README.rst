@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Timing is at SS with 5% OCV and
 30 ps uncertainty; before the clock tree the clocks are ideal. Synthesis rows
 give its own estimate of the layout. Area is standard-cell area without the
-macros (7,286 um2 with three lanes).
+macros (7,286 um2 with three lanes). The DRC column counts the markers on
+the windows that the deck ran on: 116 of the die's 576 in sign-off's default
+draw (``release_1.1.rst`` lists the further draws).
 
 .. list-table::
    :header-rows: 1

@@ -80,7 +80,8 @@ Sign-off, 5% OCV, 30 ps setup and 8 ps hold uncertainty.
      - 728,328
    * - DRC, router markers
      - 0, 0
-     - 0, 0 (148,856 stock markers not judged)
+     - 0, 0 (148,856 stock markers not judged; the deck ran on 116 of the
+       die's 576 windows, sign-off's default draw)
    * - die area (goal at most 53,416.5 um2)
      - 53,416.5
      - 53,416.5

@@ -81,7 +81,8 @@ Figures
    * - power, workload at TT (mW)
      - 114.1
    * - DRC, router markers
-     - 0, 0
+     - 0, 0 (DRC on 116 of the die's 576 windows, sign-off's default draw;
+       release 1.1 checks the same layout with further draws)
    * - die area (um2)
      - 53,416.5
    * - placed cells, cell area (um2)

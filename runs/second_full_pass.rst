@@ -88,8 +88,9 @@ the final netlist and the four-state runs passed. The sign-off verdict:
           (and the same for M8.S.1 and V1.S.3)
     SIGNOFF FAIL rdoq (not signed off): 24 passed; failed: routing, drc, slack
 
-The three DRC rules were gone (``drc_violations`` 0; 146,961 markers of rules
-that stock blocks also break, not judged). Two of the project's own checks
+The three DRC rules were gone (``drc_violations`` 0 on the 116 of the die's
+576 windows that the deck ran on; 146,961 markers of rules that stock blocks
+also break, not judged). Two of the project's own checks
 failed for faults of their own: the clock judge's self-test expected two
 findings from one spoiled report, and the floorplan rules could not list a
 routed wire's shapes from the database in a script. The clock judge itself
