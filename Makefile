@@ -299,7 +299,7 @@ DRC_RUNS ?= $(sort $(wildcard build/signoff/drc_seed*))
 
 drc-windows: $(RELEASE_DONE)
 	@test -n "$(DRC_RUNS)" || { echo "FAIL drc-windows: no runs in DRC_RUNS"; exit 1; }
-	$(PYTHON_EXE) scripts/drc_windows.py $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(RELEASE_DEF)) \
+	DRC_WINDOWS_JOBS=$(THREADS) $(PYTHON_EXE) scripts/drc_windows.py $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(RELEASE_DEF)) \
 		runs/drc_windows.tsv $(DRC_RUNS)
 
 .PHONY: drc-windows

@@ -5,12 +5,16 @@ These notes are for placing Darjeeling-RDOQ in an encoder pipe. The block is
 routed and signed off as one flat level in an L, the 231.12 um bounding
 square less its north-east quarter. The ports and their behaviour are in the
 interface note, and the build in the specification. Figures below come from
-the closure run (``make signoff`` from a clean checkout of ``34a81da``, ``runs/closure.rst``) unless another run is named.
+the closure run (``make signoff`` from a clean checkout of ``34a81da``,
+``runs/closure.rst``) unless another run is named. Release 1.1
+(``runs/release_1.1.rst``) signed off the same routed layout with the
+coefficient pins extended to the notch edges, and gave the same timing,
+clock and power figures.
 
 Views
 -----
 
-``make handoff`` writes every view from the final layout into
+``make handoff`` writes every view from the released layout into
 ``build/rdoq/handoff``. The small text views are also committed in
 ``views/``, and sign-off compares them with the ones just built. The large
 ones are built only.
@@ -29,7 +33,7 @@ ones are built only.
      - 14.9 MB
    * - abstract
      - ``rdoq.lef`` (``views/rdoq.lef``)
-     - 99 kB
+     - 98 kB
    * - timing, a late and an early model a corner
      - ``lib/rdoq_SS_max.lib``, ``lib/rdoq_SS_min.lib``, ``_TT``, ``_FF`` (``views/``)
      - 1.0 MB each
@@ -93,6 +97,8 @@ register's late arrival for ``-max`` port delays and its early arrival for
 ``-min`` ones, at outputs too (34.5 ps apart at SS for ``clk``), and the
 check follows it. For the pipe's output timing that reading is optimistic by
 that difference, a property of the hand-off SDC rather than of the models.
+In the release 1.1 run the worst difference was 0.01 ps at SS, TT and FF,
+over 778 port slacks a corner.
 
 Placement in the pipe
 ---------------------

@@ -133,6 +133,17 @@ draw (``release_1.1.rst`` lists the further draws).
      - 115,105
      - 16,326
      - ``release_1.0.rst``
+   * - release 1.1, ECO of the coefficient pins, make signoff with --release
+     - ``c9f4a30`` (flow ``51abc03``)
+     - GDS, ECO, SIGNOFF PASS at release, views
+     - +16.9 (SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 (22 draws, 370 windows)
+     - 115,105
+     - 16,326
+     - ``release_1.1.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

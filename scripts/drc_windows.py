@@ -7,22 +7,30 @@ Each run folder is the --out folder of a `signoff run --only drc`. The deck
 runs on one clipped GDS a window (drc/windowN.gds), which keeps whole every
 shape that reaches into the window. The window is the cell of a COUNT x
 COUNT grid over the die (COUNT squared is the check's window count) that
-holds the median of the clip's small shapes.
-A clip with no drawn shape (in the notch) is counted apart. OUT_TSV gets one
+the most shapes of the clip reach.
+A clip with no drawn shape, whose shapes reach several cells equally, or
+whose cell another clip of the run already holds (a few cells at the edge
+of an empty region can fill the clips of two windows alike) is counted
+apart and covers nothing here. OUT_TSV gets one
 row a run and window, and the last line of the output gives the windows
 covered by all runs together.
 """
 import glob
 import json
+import multiprocessing
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as kdb
+import numpy
 
-SMALL_UM = 1.0     # vias, cell shapes and short wires, which lie within a window's clip
-MARGIN_UM = 1.5    # the clip's reach beyond its window
+MARGIN_UM = 1.0    # the clip's reach beyond its window
+JOBS = int(os.environ.get("DRC_WINDOWS_JOBS", "4"))
+SHARE = 0.95       # the cells that reach into a window are kept whole
+
+
+AMBIGUOUS = "ambiguous"
 
 
 def fail(message):
@@ -30,31 +38,42 @@ def fail(message):
 
 
 def window_cell(path, pitch, count):
-    """The window's grid cell, or None for a clip with no drawn shape."""
+    """The window's grid cell, or None for a clip with no drawn shape.
+
+    A clip keeps whole every shape and cell that reaches into its window, so
+    the window is the grid cell that the most shapes reach, within the clip's
+    margin, and at least SHARE of them. Where several cells tie, the clip
+    cannot tell its window (a few cells at the edge of an empty region).
+    """
     layout = kdb.Layout()
     layout.read(path)
     top = layout.top_cell()
-    limit = SMALL_UM / layout.dbu
-    xs = []
-    ys = []
+    reach = numpy.zeros((count + 1, count + 1), dtype=numpy.int64)
+    shapes = 0
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
-            box = shape.bbox()
-            if box.width() <= limit and box.height() <= limit:
-                xs.append(box.center().x * layout.dbu)
-                ys.append(box.center().y * layout.dbu)
-    if not xs:
+            box = shape.bbox().to_dtype(layout.dbu)
+            if box.width() >= 0.9 * count * pitch and box.height() >= 0.9 * count * pitch:
+                continue
+            first_column = max(0, int((box.left - MARGIN_UM) // pitch))
+            last_column = min(count - 1, int((box.right + MARGIN_UM) // pitch))
+            first_row = max(0, int((box.bottom - MARGIN_UM) // pitch))
+            last_row = min(count - 1, int((box.top + MARGIN_UM) // pitch))
+            reach[first_column, first_row] += 1
+            reach[last_column + 1, first_row] -= 1
+            reach[first_column, last_row + 1] -= 1
+            reach[last_column + 1, last_row + 1] += 1
+            shapes += 1
+    if not shapes:
         return None
-    column = int(statistics.median(xs) // pitch)
-    row = int(statistics.median(ys) // pitch)
-    if not (0 <= column < count and 0 <= row < count):
-        fail(f"{path}: the window lies outside the die")
-    inside = sum(1 for x, y in zip(xs, ys)
-                 if column * pitch - MARGIN_UM <= x <= (column + 1) * pitch + MARGIN_UM
-                 and row * pitch - MARGIN_UM <= y <= (row + 1) * pitch + MARGIN_UM)
-    if inside < 0.9 * len(xs):
-        fail(f"{path}: only {inside} of {len(xs)} small shapes lie near window {column}, {row}")
-    return column, row
+    reach = reach.cumsum(axis=0).cumsum(axis=1)[:count, :count]
+    most = int(reach.max())
+    if most < SHARE * shapes:
+        fail(f"{path}: no window is reached by {SHARE:.0%} of its {shapes} shapes (at most {most})")
+    cells = [tuple(int(value) for value in cell) for cell in numpy.argwhere(reach == most)]
+    if len(cells) > 1:
+        return AMBIGUOUS
+    return cells[0]
 
 
 def main():
@@ -87,19 +106,25 @@ def main():
             fail(f"{folder}: {total} windows is not the square grid of the other runs")
         cells = set()
         empty = 0
-        for clip in clips:
-            cell = window_cell(clip, pitch, count)
+        unknown = 0
+        with multiprocessing.Pool(JOBS) as pool:
+            found = pool.starmap(window_cell, [(clip, pitch, count) for clip in clips])
+        for clip, cell in zip(clips, found):
             if cell is None:
                 empty += 1
                 continue
+            if cell == AMBIGUOUS:
+                unknown += 1
+                continue
             if cell in cells:
-                fail(f"{clip}: window {cell} appears twice in one run")
+                unknown += 1
+                continue
             cells.add(cell)
         new = len(cells - covered)
         covered |= cells
         name = os.path.basename(os.path.normpath(folder))
         print(f"{name}: drc {check['status']}, {check['figures']['drc_violations']['value']} violations, "
-              f"{len(cells)} windows with shapes and {empty} without, {new} not covered before, "
+              f"{len(cells)} windows told apart, {unknown} not, {empty} without shapes, {new} not covered before, "
               f"{len(covered)} in all")
         for column, row in sorted(cells):
             rows.append(f"{name}\t{check['status']}\t{column}\t{row}")
@@ -107,7 +132,7 @@ def main():
         out.write(f"# Written by make drc-windows (scripts/drc_windows.py): {count} x {count} windows of {side} um\n")
         out.write("run\tverdict\tcolumn\trow\n")
         out.write("\n".join(rows) + "\n")
-    print(f"covered {len(covered)} of {count * count} windows with shapes")
+    print(f"covered {len(covered)} of {count * count} windows")
 
 
 if __name__ == "__main__":

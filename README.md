@@ -12,25 +12,29 @@ quarter is left to reconstruction.
 ![Routed layout](doc/rdoq_layout.png)
 
 The picture of the routed layout is drawn by `make picture doc-picture` from
-the final DEF of the release run below.
+the final DEF of release 1.0; release 1.1 changes only the coefficient pins
+at the notch edges (`runs/release_1.1_notch.png`).
 
-**Status: release 1.0** (commit `875840e`). `make signoff
+**Status: release 1.1** (commit `51abc03`). `make signoff
 SIGNOFF_ARGS=--release`, run from a clean checkout of that commit with the
-locked limits beside it, rebuilt every stage to the GDS and the hand-off
-views and gave **SIGNOFF PASS** (30 checks passed, nothing pending; `lock`,
-`goals`, `rebuilt` and `record` among them), and every one of the project's
-own checks in it passed (`runs/release_1.0.rst`). The closure run before it
-(`34a81da`, `runs/closure.rst`) built the same layout and recorded its
-figures. The RTL is frozen: a change needs a reason from a report, a review
-finding or a failing test, and the only change since the freeze (`03c8774`,
-padded lane inputs of the rate crossbar) came from the synthesis log and left
-the netlist unchanged. The outline is the frozen 231.12 um bounding square of
-the L (53,416.5 um2, the die-area goal).
+locked limits beside it, rebuilt the release 1.0 layout, the metal-only ECO
+that extends the 83 coefficient pins to the notch edges (`make eco`) and the
+hand-off views, and gave **SIGNOFF PASS** (31 checks passed, nothing
+pending; `frozen` judged the ECO: no cell added, moved, resized or removed,
+and only the pin shapes on M4 to M7 changed), and every one of the project's
+own checks in it passed (`runs/release_1.1.rst`). Release 1.0 (`875840e`,
+`runs/release_1.0.rst`) signed off the same routed layout. The RTL is
+frozen: a change needs a reason from a report, a review finding or a failing
+test. The two changes since the freeze came from the synthesis log
+(`03c8774`, padded lane inputs of the rate crossbar) and from the rtl
+check's pairing (`c9f4a30`, the corner stage's one-bit lane arrays packed),
+and both left the netlist unchanged. The outline is the frozen 231.12 um
+bounding square of the L (53,416.5 um2, the die-area goal).
 
 ## Targets and results
 
-Routed figures come from the release 1.0 run (`make signoff
-SIGNOFF_ARGS=--release` on `875840e`), at SS, 0.63 V, 100 C with 5% OCV and
+Routed figures come from the release 1.1 run (`make signoff
+SIGNOFF_ARGS=--release` on `51abc03`), at SS, 0.63 V, 100 C with 5% OCV and
 hold also at FF. Bench figures come from the same run.
 
 | Target | Limit | Measured | Run |
@@ -50,21 +54,25 @@ hold also at FF. Bench figures come from the same run.
 | Scan chains | at most 300 flops | 64 chains, 15,341 flops, all 64 shift clean on the final netlist | `make scan-shift` |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | sign-off coverage |
 | Cells | planned 50,000 (estimate) | 103,831 synthesized with three lanes | `make synth`, runs/trial_synthesis.rst |
-| DRC, routing | no marker beyond a stock block's | 0 and 0 | sign-off, routed |
+| DRC, routing | no marker beyond a stock block's | 0 and 0; DRC on 116 of the die's 576 windows (the default draw), and 0 on each of 21 further draws, which together covered 370 of the 576 windows | sign-off, routed; `signoff run --only drc --seed N` |
 
-**Open.** The coefficient pins face the notch, which the abstract obstructs
-on every layer as the hand-off asks, so a top-level router reaches them only
-through a channel the pipe opens or by abutment. The Liberty models hold no
-derate. The equivalence reference still lists x sources that the proofs do
-not depend on. `runs/closure.rst` lists the rest.
+**Open.** Sign-off's DRC samples windows: 22 draws covered 370 of the 576,
+and 63 windows of the L were never drawn. Mutant survivor 96 (the kernel's
+clock gate held open while idle) changes no port, so only the separate gate
+bench (`make gate-bench`) catches it. The hand-off SDC counts output delays
+from its reference register in a way that is optimistic for the pipe's
+outputs by up to 34.5 ps at SS. `runs/release_1.1.rst` lists the rest.
 
 ## Hand-off views
 
 `make handoff` writes the routed database, DEF, GDS, netlist with scan, one
-SPEF and one Liberty model a corner, one SDC a mode, the abstract and the
-macro clock-arrival table into `build/rdoq/handoff`. The small text views are
-committed in `views/` and sign-off compares them with the rebuilt ones;
-`doc/integration.rst` gives their sizes and how the pipe uses them.
+SPEF a corner, a late and an early Liberty model a corner (with sign-off's
+derates, read with `-max` and `-min`), one SDC a mode, the abstract (the
+notch open, the L's corners in its header) and the macro clock-arrival table
+into `build/rdoq/handoff`. The small text views are committed in `views/`
+and sign-off compares them with the rebuilt ones; `doc/integration.rst`
+gives their sizes and how the pipe uses them. `make pin-trial` routes a
+small top to every coefficient pin of the abstract.
 
 ## Layout of the repository
 
@@ -92,25 +100,28 @@ It runs the function checks (`signoff run signoff/rdoq.toml --only
 lock,design,bench,mutants,coverage`) beside the flow through placement with
 its checks, the equivalence check of the placed netlist against the RTL,
 sign-off's early checks on the placed DEF, the floorplan and scan rules with
-their self-test, and every bench run in the four-state simulator. It takes
+their self-test, every bench run in the four-state simulator, and the
+kernel clock-gate bench with its self-test. It takes
 about 10 minutes on 15 cores.
 
-`make signoff` runs outside CI, in about 90 minutes on 15 cores: it
-rebuilds every stage to the GDS and the hand-off views, and then runs every
-part even after a failure: the shift
-simulation through every chain of the final netlist, the four-state bench
-runs, the whole sign-off (`SIGNOFF_ARGS=--record` writes runs/signoff.csv),
-the clock judge on sign-off's parasitics (insertion, skew, port registers,
-hold-buffer area, SLVT share) with its self-test, and the floorplan rules on
-the final DEF with theirs, the abstract and Liberty checks with theirs, and
-the path classes (`make path-classes`). A trial layout in another folder is judged with
-`signoff run signoff/rdoq.toml -D build=FOLDER`.
+`make signoff` runs outside CI, in about 95 minutes on 15 cores: it
+rebuilds every stage to the GDS, the ECO stage and the hand-off views, and
+then runs every part even after a failure: the shift simulation through
+every chain of the final netlist, the four-state bench runs, the kernel
+clock-gate bench with its self-test, the whole sign-off
+(`SIGNOFF_ARGS=--record` writes runs/signoff.csv), the clock judge on
+sign-off's parasitics (insertion, skew, port registers, hold-buffer area,
+SLVT share) with its self-test, the floorplan rules on the released DEF with
+theirs, the abstract and Liberty checks with theirs, the pin-access trial,
+and the path classes (`make path-classes`). A trial layout in another
+folder is judged with `signoff run signoff/rdoq.toml -D build=FOLDER`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
-`equiv`, `early`, `picture`, `check-floorplan`, `square-density`,
-`ir-estimate`, `four-state`, `scan-shift`, `clock-check`,
-`check-floorplan-final`, `handoff`, `views`, `path-classes`, `rc-compare`;
-the Makefile and `mk/` list them.
+`eco`, `equiv`, `early`, `picture`, `notch-picture`, `check-floorplan`,
+`square-density`, `ir-estimate`, `four-state`, `gate-bench`, `scan-shift`,
+`clock-check`, `check-floorplan-final`, `handoff`, `views`, `pin-trial`,
+`pin-trial-1.0`, `path-classes`, `rc-compare`, `drc-windows`; the Makefile
+and `mk/` list them.
 
 ## Required tools
 
