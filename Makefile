@@ -203,39 +203,14 @@ $(WORK_HOME)/final.done: $(HASHES)/final $(WORK_HOME)/route.done
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 	touch $@
 
-# ECO
-# The released layout is the final one after a metal-only ECO, in a flow
-# variant of its own: flow/eco.tcl extends the coefficient pins to the notch
-# edges on the routed database and reroutes what that touches, then the
-# flow's final report and GDS merge run on the result. Checks, hand-off views
-# and sign-off read the released layout; sign-off holds it against
-# $(FINAL_DIR)/$(DESIGN).def.
-ECO_RESULTS     := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
-ECO_LOGS        := $(WORK_HOME)/logs/asap7/$(DESIGN)/eco
-RELEASE_DIR     := $(WORK_HOME)/release
-RELEASE_DONE    := $(WORK_HOME)/eco.done
-RELEASE_ODB     := $(ECO_RESULTS)/6_final.odb
+# RELEASED LAYOUT
+# Checks, hand-off views and sign-off read the final layout.
+RELEASE_DIR     := $(FINAL_DIR)
+RELEASE_DONE    := $(WORK_HOME)/final.done
+RELEASE_ODB     := $(RESULTS)/6_final.odb
 RELEASE_DEF     := $(RELEASE_DIR)/$(DESIGN).def
 RELEASE_GDS     := $(RELEASE_DIR)/$(DESIGN).gds
-RELEASE_NETLIST := $(ECO_RESULTS)/6_final.v
-
-$(HASHES)/eco: $(HASHES)/final FORCE
-	$(call update_hash,$(HASHES)/final flow/eco.tcl,"$(PNR_VERSION)")
-
-$(RELEASE_DONE): $(HASHES)/eco $(WORK_HOME)/final.done
-	rm -rf $@ $(ECO_RESULTS) $(ECO_LOGS) $(RELEASE_DIR)
-	@mkdir -p $(ECO_RESULTS) $(RELEASE_DIR)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call eco_run,$(RESULTS)/6_final.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/eco.log)
-	$(call orfs_run,do-6_report do-gds,eco)
-	$(call def_run,$(RELEASE_ODB),$(RELEASE_DEF))
-	cp $(ECO_RESULTS)/6_final.gds $(RELEASE_GDS)
-	touch $@
-
-eco: $(RELEASE_DONE)
-
-.PHONY: eco
+RELEASE_NETLIST := $(RESULTS)/6_final.v
 
 # PLACEMENT CHECKS
 # The constraints are read alone first, as sign-off reads them, and any
@@ -413,7 +388,7 @@ gate-bench-selftest: $(GATE_BENCH_FILES)
 .PHONY: four-state gate-bench gate-bench-selftest ci ci-function ci-layout
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the ECO and the hand-off views,
+# Every level from a clean checkout to GDS and the hand-off views,
 # then the sign-off command and the project's own checks of what it does not
 # measure: the shift simulation through every chain of the final netlist, the
 # four-state bench runs, the kernel clock-gate bench, the clock targets on
@@ -460,16 +435,17 @@ check-floorplan-final: $(RELEASE_DONE)
 	$(call check_run,$(RELEASE_DEF),CHECK_EDGE_TOLERANCE=0)
 
 # A copy of the final DEF with a signal wire on M8 in the notch must fail on
-# both counts: the rules read routed wires from the DEF text. The layout
-# before the ECO, whose coefficient pins stop two tracks short, must fail the
+# both counts: the rules read routed wires from the DEF text. Another, with
+# one coefficient pin moved two tracks back from the notch edge, must fail the
 # pin rule.
 check-floorplan-final-selftest: $(RELEASE_DONE)
 	@mkdir -p $(WORK_HOME)/selftest
-	@if $(call check_run,$(FINAL_DIR)/$(DESIGN).def,CHECK_EDGE_TOLERANCE=0) > $(WORK_HOME)/selftest/pins_short.log 2>&1; then \
-		echo "FAIL: the check passed coefficient pins short of the notch edge"; exit 1; fi
+	python3 scripts/spoil_pins.py $(RELEASE_DEF) $(WORK_HOME)/selftest/pins_short.def
+	@if $(call check_run,$(WORK_HOME)/selftest/pins_short.def,CHECK_EDGE_TOLERANCE=0) > $(WORK_HOME)/selftest/pins_short.log 2>&1; then \
+		echo "FAIL: the check passed a coefficient pin short of the notch edge"; exit 1; fi
 	@grep -q "FAIL pins: .*coef_.* off its notch edge" $(WORK_HOME)/selftest/pins_short.log || \
 		{ cat $(WORK_HOME)/selftest/pins_short.log; echo "FAIL: the check failed for another reason"; exit 1; }
-	@echo "PASS: the check refused the pins short of the notch edge"
+	@echo "PASS: the check refused the pin short of the notch edge"
 	python3 scripts/spoil_wires.py $(RELEASE_DEF) $(WORK_HOME)/selftest/wires_bad.def
 	@if $(call check_run,$(WORK_HOME)/selftest/wires_bad.def) > $(WORK_HOME)/selftest/wires.log 2>&1; then \
 		echo "FAIL: the check passed a wire in the notch"; exit 1; fi

@@ -453,12 +453,11 @@ and routing blockages on every layer and no power straps.
 - Pins: residual and decision on the west edge, levels on the south edge under
   the corner square, coefficients on the two notch edges, ring, clocks, resets
   and scan on the north edge of the west leg.
-- The coefficient pins are placed two tracks short of the notch's blockage,
-  so that the block's router reaches them clear of it. A metal-only ECO on the
-  routed layout (``make eco``) then extends each pin on its own layer and
-  track to the notch edge, and the released layout and its abstract carry the
-  extended pins. The blockage stays in the layout as a keep-out for the
-  block's own router, and the abstract leaves the notch open for the pipe.
+- The coefficient pins end on the notch edges. The notch is blocked on every
+  layer for the block's own router, and on the pins' layers (M4 to M7) its
+  obstruction starts 72 nm inside the notch, the wide-metal spacing that the
+  router keeps from an obstruction, so that the pins meet no marker. No wire
+  fits in that strip. The abstract leaves the notch open for the pipe.
 - Size. With three lanes the macros take 7,286 um2 (8 x 702.2, 6 x 234.1,
   3 x 87.8). With ``A_c`` the synthesized cell area, the L's core is
   ``(A_c + 7,286) / 0.54`` at the starting utilization of 54%, and ``S`` is the

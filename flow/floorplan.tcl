@@ -33,17 +33,26 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $count $spacing
 }
 
+# The coefficient pins end on the notch edges. On their layers the router
+# takes the obstruction as one wide shape, 72 nm from any wire, so there it
+# starts that far inside the notch. No wire fits in the strip left open.
+set pin_layers {M4 M5 M6 M7}
+set wide_spacing [ord::microns_to_dbu 0.072]
 odb::dbBlockage_create $block $half $half $side $side
 foreach layer [$tech getLayers] {
-  if {[$layer getType] == "ROUTING"} {
-    odb::dbObstruction_create $block $layer $half $half $side $side
+  if {[$layer getType] != "ROUTING"} {
+    continue
   }
+  set start $half
+  if {[lsearch -exact $pin_layers [$layer getName]] >= 0} {
+    set start [expr {$half + $wide_spacing}]
+  }
+  odb::dbObstruction_create $block $layer $start $start $side $side
 }
 
 # PINS
 # Each interface lies on its own stretch of edge, bits in order, alternating
 # between two layers so that neighbours on one layer stand two slots apart.
-# Pins on a notch edge stop two tracks short of its blockage.
 proc track_near {layer coordinate horizontal} {
   set grid [[ord::get_db_block] findTrackGrid $layer]
   if {$horizontal} {
@@ -55,7 +64,7 @@ proc track_near {layer coordinate horizontal} {
   return [expr {$origin + $index * $step}]
 }
 
-proc place_edge_pins {names edge at from to layers {clear 0}} {
+proc place_edge_pins {names edge at from to layers} {
   set tech [ord::get_db_tech]
   set count [llength $names]
   set pitch [expr {double($to - $from) / $count}]
@@ -64,13 +73,12 @@ proc place_edge_pins {names edge at from to layers {clear 0}} {
     set layer [$tech findLayer [lindex $layers [expr {$index % [llength $layers]}]]]
     set width [$layer getWidth]
     set length [expr {4 * $width}]
-    set clearance [expr {$clear ? 2 * [$layer getPitch] : 0}]
     set along [expr {round($from + ($index + 0.5) * $pitch)}]
     switch $edge {
       west  { set x [expr {$at + $length / 2}]; set horizontal 1 }
-      east  { set x [expr {$at - $clearance - $length / 2}]; set horizontal 1 }
+      east  { set x [expr {$at - $length / 2}]; set horizontal 1 }
       south { set y [expr {$at + $length / 2}]; set horizontal 0 }
-      north { set y [expr {$at - $clearance - $length / 2}]; set horizontal 0 }
+      north { set y [expr {$at - $length / 2}]; set horizontal 0 }
     }
     if {$horizontal} {
       set y [track_near $layer $along 1]
@@ -114,8 +122,8 @@ set notch_west [lrange $coefficients 0 [expr {$split - 1}]]
 set notch_south [lrange $coefficients $split end]
 set coef_pitch [expr {4 * [[$tech findLayer [lindex $horizontal_layers 0]] getPitch]}]
 set reach [expr {$half + ($split + 1) * $coef_pitch}]
-place_edge_pins $notch_west east $half [expr {$half + $coef_pitch}] $reach $horizontal_layers 1
-place_edge_pins $notch_south north $half [expr {$half + $coef_pitch}] $reach $vertical_layers 1
+place_edge_pins $notch_west east $half [expr {$half + $coef_pitch}] $reach $horizontal_layers
+place_edge_pins $notch_south north $half [expr {$half + $coef_pitch}] $reach $vertical_layers
 
 # The clock enters at the east end of the west leg's north edge, nearest the
 # middle of the L.

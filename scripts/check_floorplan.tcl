@@ -74,11 +74,17 @@ if {$covered} {
   fail notch "no hard placement blockage covers the notch"
 }
 
+# On the coefficient pins' layers the obstruction may start up to the wide
+# spacing (72 nm) inside the notch, so that pins can end on its edges.
+set pin_layers {M4 M5 M6 M7}
+set wide_spacing [ord::microns_to_dbu 0.072]
 set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[covers_notch $box]} {
-    lappend blocked [[$box getTechLayer] getName]
+  set layer [[$box getTechLayer] getName]
+  set inset [expr {[lsearch -exact $pin_layers $layer] >= 0 ? $wide_spacing : 0}]
+  if {[$box xMin] <= $half + $inset && [$box yMin] <= $half + $inset && [$box xMax] >= $side && [$box yMax] >= $side} {
+    lappend blocked $layer
   }
 }
 set open {}

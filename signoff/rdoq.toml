@@ -7,19 +7,12 @@ build = "build/rdoq"
 
 [files]
 synth = "$build/synth/rdoq.v"
-def = "$build/release/rdoq.def"
-gds = "$build/release/rdoq.gds"
+def = "$build/final/rdoq.def"
+gds = "$build/final/rdoq.gds"
 
 # ECO
 # The released layout is the routed one with the coefficient pins extended to
 # the notch edges, a change of pin shapes alone.
-[frozen]
-start = "$build/final/rdoq.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "V4", "V5", "V6", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only ECO of the routed layout lengthens the 83 coefficient pins to the notch edges on their own layers and tracks (M4 to M7); every wire, via and cell stays"
-
-# MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/rdoq_func.sdc"]
