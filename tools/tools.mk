@@ -26,9 +26,6 @@ orfs_run = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 # The router's database is not readable by OpenROAD, so checks read DEF.
 def_run = ODB_FILE=$(1) DEF_FILE=$(2) VERILOG_FILE=$(3) $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/odb_to_def.tcl
 abstract_run = ODB_FILE=$(1) LEF_FILE=$(2) $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/write_abstract.tcl
-# The ECO reads and writes the router's own database; its log is kept whole.
-eco_run = ECO_IN=$(1) ECO_OUT=$(2) ECO_THREADS=$(THREADS) $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl \
-	> $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
 # EQUIVALENCE
 # The reference takes the clock gates and macros as library cells, and the
