@@ -92,13 +92,59 @@ with the flat netlist and SPEF at the same corner, both with derates. It
 fails above 0.5 ps. The resets' paths to the valid outputs are left out on
 both sides, because under their bound the timer takes the output delay
 without its reference register's arrival, which a top that holds the SDC's
-delays as numbers cannot do. Note that the flat timing takes the reference
-register's late arrival for ``-max`` port delays and its early arrival for
-``-min`` ones, at outputs too (34.5 ps apart at SS for ``clk``), and the
-check follows it. For the pipe's output timing that reading is optimistic by
-that difference, a property of the hand-off SDC rather than of the models.
-In the release 1.1 run the worst difference was 0.01 ps at SS, TT and FF,
-over 778 port slacks a corner.
+delays as numbers cannot do. In the release 1.1 run the worst difference
+was 0.01 ps at SS, TT and FF, over 778 port slacks a corner.
+
+The flat timing takes the reference register's late clock arrival for
+``-max`` port delays and its early arrival for ``-min`` ones, at outputs
+too, and the check follows it. For the pipe's outputs that is the kinder
+reading in both checks. Counted from the early arrival, an output's setup
+required time comes earlier by the spread between the register's two
+arrivals, and counted from the late arrival its hold required time comes
+later by the same amount. This is a property of the hand-off SDC rather than
+of the models. The path classes of the release 1.1 layout (``make
+path-classes`` on that layout with sign-off's parasitics) time every output
+under both readings, with no credit for the clock path that the register
+shares with the launching flop. That session picks the reference register at
+each corner alone, and at SS its arrivals are 39.3 ps apart for ``clk`` and
+20.2 ps for ``ring_clk``. The hand-off SDC's ``clk`` register, chosen over
+all three corners, has a spread of 34.5 ps at SS. The reset bounds to
+``dec_valid``, ``lvl_valid`` and ``coef_valid`` take no reference arrival,
+keep their slack and remain the worst setup paths of their groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Budget outside the block
+     - Setup slack at SS, late arrival (ps)
+     - Setup slack at SS, early arrival (ps)
+     - Worst path from the reference register, early arrival (ps)
+   * - decision
+     - 550 ps
+     - +38.7
+     - +38.7
+     - +147.5
+   * - levels
+     - 500 ps
+     - +43.1
+     - +43.1
+     - +169.7
+   * - coefficients
+     - 350 ps
+     - +131.1
+     - +131.1
+     - +372.8
+   * - ring
+     - 4 ns
+     - +5,750.1
+     - +5,730.0
+     - +5,730.0
+
+No output group would miss its budget under the stricter reading. Hold at
+FF counted from the late arrival, 22.4 ps after the early one for ``clk``
+and 10.8 ps for ``ring_clk``, stays positive too, and its least slack is
++35.6 ps at the coefficient outputs.
 
 Placement in the pipe
 ---------------------

@@ -1,9 +1,11 @@
 # PATH CLASSES
-# Worst setup at SS and hold at FF of each path class, the hold buffers by
+# Worst setup at SS and hold at FF of each path class, the output groups
+# with their reference register's other clock arrival, the hold buffers by
 # class and the clock insertion, on the final netlist with sign-off's
 # parasitics, constraints and libraries. Needs a sign-off run of the final
 # layout in $(SIGNOFF_OUT) (parasitics/ and timing/func/).
 PATH_CLASSES := $(WORK_HOME)/reports/path_classes
+PATHS_SELFTEST := $(WORK_HOME)/selftest
 
 # Sign-off reads its own copy of a library where it changed one (the clock
 # gates' conditional arcs), so that copy is taken where it exists.
@@ -32,21 +34,25 @@ path-classes:
 	@echo "Path classes in $(PATH_CLASSES)/path_classes.rst"
 
 # The formatter must refuse a copy of the results with one class's setup
-# report missing, and another with a path it cannot read.
+# report missing, another with a path it cannot read, and a third with the
+# level outputs gone from the stricter reading at SS.
 path-classes-selftest:
 	@test -f $(PATH_CLASSES)/path_classes.rst || { echo "Error: run make path-classes first"; exit 1; }
-	rm -rf $(WORK_HOME)/selftest/paths_missing $(WORK_HOME)/selftest/paths_spoiled
-	@mkdir -p $(WORK_HOME)/selftest
-	cp -r $(PATH_CLASSES) $(WORK_HOME)/selftest/paths_missing
-	rm $(WORK_HOME)/selftest/paths_missing/SS/kernel.0.pins.rpt
-	cp -r $(PATH_CLASSES) $(WORK_HOME)/selftest/paths_spoiled
-	sed -i 's/data arrival time/data arrived/' $(WORK_HOME)/selftest/paths_spoiled/FF/acs.0.pins.rpt
-	@for spoiled in missing spoiled; do \
-		if $(call path_format,$(WORK_HOME)/selftest/paths_$$spoiled) > $(WORK_HOME)/selftest/paths_$$spoiled.log 2>&1; then \
+	rm -rf $(PATHS_SELFTEST)/paths_missing $(PATHS_SELFTEST)/paths_spoiled $(PATHS_SELFTEST)/paths_stricter
+	@mkdir -p $(PATHS_SELFTEST)
+	cp -r $(PATH_CLASSES) $(PATHS_SELFTEST)/paths_missing
+	rm $(PATHS_SELFTEST)/paths_missing/SS/kernel.0.pins.rpt
+	cp -r $(PATH_CLASSES) $(PATHS_SELFTEST)/paths_spoiled
+	sed -i 's/data arrival time/data arrived/' $(PATHS_SELFTEST)/paths_spoiled/FF/acs.0.pins.rpt
+	cp -r $(PATH_CLASSES) $(PATHS_SELFTEST)/paths_stricter
+	sed -i '/^levels\t/d' $(PATHS_SELFTEST)/paths_stricter/SS/stricter.tsv
+	@for spoiled in missing spoiled stricter; do \
+		if $(call path_format,$(PATHS_SELFTEST)/paths_$$spoiled) > $(PATHS_SELFTEST)/paths_$$spoiled.log 2>&1; then \
 			echo "FAIL: the formatter passed the spoiled results paths_$$spoiled"; exit 1; fi; done
-	@grep -q "no report SS/kernel.0.pins.rpt" $(WORK_HOME)/selftest/paths_missing.log && \
-		grep -q "FF/acs.0.pins.rpt: a path without a data arrival time" $(WORK_HOME)/selftest/paths_spoiled.log || \
-		{ cat $(WORK_HOME)/selftest/paths_*.log; echo "FAIL: the formatter failed for another reason"; exit 1; }
-	@echo "PASS: the formatter refused both spoiled results"
+	@grep -q "no report SS/kernel.0.pins.rpt" $(PATHS_SELFTEST)/paths_missing.log && \
+		grep -q "FF/acs.0.pins.rpt: a path without a data arrival time" $(PATHS_SELFTEST)/paths_spoiled.log && \
+		grep -q "SS/stricter.tsv: no figures for the levels outputs" $(PATHS_SELFTEST)/paths_stricter.log || \
+		{ cat $(PATHS_SELFTEST)/paths_*.log; echo "FAIL: the formatter failed for another reason"; exit 1; }
+	@echo "PASS: the formatter refused all three spoiled results"
 
 .PHONY: path-classes path-classes-selftest

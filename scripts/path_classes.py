@@ -23,6 +23,12 @@ CLASSES = [
     ("scan_links", "Scan chain links (SI pins)"),
 ]
 CORNERS = {"SS": "max", "FF": "min"}
+OUTPUTS = [
+    ("decision", "Decision outputs"),
+    ("levels", "Level outputs"),
+    ("coefficients", "Coefficient outputs"),
+    ("ring", "Ring outputs"),
+]
 
 LINE = re.compile(r"^\s*((?:-?\d+(?:\.\d+)?\s+)+)(?:([v^])\s+)?(\S.*?)\s*$")
 SLACK = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)")
@@ -173,6 +179,48 @@ def table(header, rows):
     return lines + [""]
 
 
+def stricter_groups(results, corner):
+    """Each output group's worst slack as timed and under the stricter
+    reading, with its reference register's arrivals."""
+    name = os.path.join(results, corner, "stricter.tsv")
+    label = os.path.relpath(name, results)
+    rows = {}
+    with open(name, encoding="utf-8") as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or fields[0] not in dict(OUTPUTS):
+                raise Fault(f"{label}:{number}: line not understood")
+            referenced = fields[2] != "-"
+            rows.setdefault(fields[0], []).append({
+                "port": fields[1], "reference": fields[2] if referenced else None,
+                "late": float(fields[3]) if referenced else None, "early": float(fields[4]) if referenced else None,
+                "slack": float(fields[5]), "stricter": float(fields[6])})
+    groups = {}
+    for key, _ in OUTPUTS:
+        if key not in rows:
+            raise Fault(f"{label}: no figures for the {key} outputs")
+        references = {row["reference"] for row in rows[key] if row["reference"]}
+        if len(references) != 1:
+            raise Fault(f"{label}: the {key} outputs have {len(references)} reference registers, not one")
+        reference = next(row for row in rows[key] if row["reference"])
+        timed = min(row["slack"] for row in rows[key])
+        report = os.path.join(results, corner, f"{key}.1.pins.rpt")
+        if not os.path.exists(report):
+            raise Fault(f"no report {corner}/{key}.1.pins.rpt")
+        paths = parse_report(report, os.path.relpath(report, results))
+        if not paths:
+            raise Fault(f"{corner}/{key}.1.pins.rpt: no path")
+        theirs = min(path["slack"] for path in paths)
+        if abs(theirs - timed) > 0.01:
+            raise Fault(f"{label}: the {key} outputs' worst slack {timed:+.4f} differs from the "
+                        f"{theirs:+.4f} of {corner}/{key}.1.pins.rpt")
+        groups[key] = {"reference": reference, "timed": timed,
+                       "worst": min(rows[key], key=lambda row: row["stricter"]),
+                       "referenced": min((row for row in rows[key] if row["reference"]),
+                                         key=lambda row: row["stricter"])}
+    return groups
+
+
 def clock_levels(results, label):
     """Each level of the launch clock path to one sink: wire into the cell,
     the cell and the arrival after it."""
@@ -237,6 +285,55 @@ def main():
         out += [check, "-" * len(check), ""]
         out += table(["Class", "Slack", "Sign-off at endpoint", "Cells", "Wire share", "Startpoint", "Endpoint"],
                      rows)
+
+    out += ["Output groups under the stricter reading", "----------------------------------------", "",
+            "The timer counts an output's -max delay from its reference register's late clock arrival and "
+            "its -min delay from the early one, the kinder arrival for either check. The stricter reading "
+            "takes the other arrival, the early one for setup and the late one for hold, so every path "
+            "that counts from the register loses the difference. No credit is taken for a clock path "
+            "that the register shares with the launching flop. Paths under a reset bound take no "
+            "reference arrival and keep their slack. The constraints pick each clock's reference register "
+            "in the session, nearest the mean at that corner alone, so SS and FF can take different "
+            "registers.", ""]
+    groups = {corner: stricter_groups(args.results, corner) for corner in CORNERS}
+    rows = []
+    unreferenced = []
+    failing = []
+    for key, title in OUTPUTS:
+        for corner, side in CORNERS.items():
+            group = groups[corner][key]
+            reference = group["reference"]
+            worst_row = group["worst"]
+            check = "setup at SS" if side == "max" else "hold at FF"
+            if worst_row["stricter"] < 0:
+                failing.append(f"{title.lower()} ({check}, {worst_row['stricter']:+.1f} ps)")
+            if not worst_row["reference"]:
+                unreferenced.append(f"* {title.lower()}, {check}: {group['referenced']['stricter']:+.1f} ps at "
+                                    f"``{group['referenced']['port']}``")
+            rows.append([title, check, f"{reference['late']:.1f}", f"{reference['early']:.1f}",
+                         f"{reference['late'] - reference['early']:.1f}", f"{group['timed']:+.1f}",
+                         f"{worst_row['stricter']:+.1f}",
+                         f"``{worst_row['port']}``" + ("" if worst_row["reference"] else " (no reference)")])
+    out += table(["Group", "Check", "Late arrival", "Early arrival", "Difference", "Slack as timed",
+                  "Slack, stricter reading", "Worst endpoint, stricter reading"], rows)
+    if unreferenced:
+        out += ["Where a group's worst path takes no reference arrival, its worst path from the register "
+                "reads as follows under the stricter reading:", ""] + unreferenced + [""]
+    out += ["Reference registers (clock pins):", ""]
+    for corner in CORNERS:
+        users = {}
+        for key, _ in OUTPUTS:
+            users.setdefault(groups[corner][key]["reference"]["reference"], []).append(key)
+        for pin, keys in users.items():
+            keys = [dict(OUTPUTS)[key].lower().removesuffix(" outputs") for key in keys]
+            named = keys[0] if len(keys) == 1 else ", ".join(keys[:-1]) + " and " + keys[-1]
+            out.append(f"* {corner}: ``{pin}``, for the {named} outputs")
+    out.append("")
+    if failing:
+        out.append("Under the stricter reading these groups would miss their budget or hold: " + ", ".join(failing) + ".")
+    else:
+        out.append("No output group would miss its budget under the stricter reading.")
+    out.append("")
 
     out += ["Overall worst path", "------------------", ""]
     for corner in CORNERS:

@@ -135,6 +135,67 @@ report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded 
   > $out/overall.0.rpt
 puts "queries [expr {[clock seconds] - $start}] s"
 
+# STRICTER READING
+# The timer counts an output's -max delay from its reference register's late
+# clock arrival and its -min delay from the early one, the kinder arrival for
+# either check. Each output path is given again with the other arrival of the
+# same register, so setup counts from the early one and hold from the late
+# one. A path under a reset bound takes no reference arrival and keeps its
+# slack.
+# Reading a path end after an arrival query crashed the timer, so the ends
+# are read out first.
+set stream [open $out/stricter.tsv w]
+foreach name {decision levels coefficients ring} {
+  set to [lindex [dict get $classes $name] 1 1]
+  set rows {}
+  foreach end [find_timing_paths -to $to -path_delay $side -group_path_count [llength $to] -endpoint_path_count 1] {
+    set clock_path [$end target_clk_path]
+    set row [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+    if {$clock_path ni {NULL ""}} {
+      lappend row [$clock_path pin] [expr {[$clock_path edge] eq "^" ? "rise" : "fall"}] \
+        [expr {[$clock_path arrival] * 1e12}]
+    }
+    lappend rows $row
+  }
+
+  set reached {}
+  set worst {}
+  foreach row $rows {
+    lassign $row port slack reference edge taken
+    dict set reached $port 1
+    if {$reference eq ""} {
+      puts $stream [join [list $name $port - - - [format %.4f $slack] [format %.4f $slack]] \t]
+      continue
+    }
+
+    # Both arrivals of the edge that the timer took at the reference pin, and
+    # a check that it took the kinder one.
+    set late [get_property $reference arrival_max_$edge]
+    set early [get_property $reference arrival_min_$edge]
+    if {abs($taken - ($side eq "max" ? $late : $early)) > 0.01} {
+      error "$port: the $side delay counts from [format %.4f $taken] ps, not from the\
+        [expr {$side eq "max" ? "late" : "early"}] arrival of [get_full_name $reference] (late $late, early $early)"
+    }
+    set stricter [expr {$slack - ($late - $early)}]
+    puts $stream [join [list $name $port [get_full_name $reference] $late $early [format %.4f $slack] \
+      [format %.4f $stricter]] \t]
+    if {![llength $worst] || $stricter < [lindex $worst end]} {
+      set worst [list [get_full_name $reference] $late $early $stricter]
+    }
+  }
+  foreach port $to {
+    if {![dict exists $reached [get_full_name $port]]} {
+      error "no $side path to [get_full_name $port]"
+    }
+  }
+  if {[llength $worst]} {
+    lassign $worst reference late early stricter
+    puts [format "stricter reading: %s, %s late %.2f early %.2f difference %.2f, worst referenced path %.2f" \
+      $name $reference $late $early [expr {$late - $early}] $stricter]
+  }
+}
+close $stream
+
 # HOLD BUFFERS
 # Each buffer that hold repair inserted goes with its worst hold path, and
 # that path with the first class holding both of its ends.
