@@ -482,6 +482,7 @@ include mk/pin_trial.mk
 include mk/handoff.mk
 include mk/paths.mk
 include mk/correlation.mk
+include mk/power.mk
 
 handoff: handoff-timing
 

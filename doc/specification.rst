@@ -407,6 +407,118 @@ side's acknowledge is not touched by ``rst_n``, and it toggles only when an
 operation is performed, so a core reset delays ring operations and never loses
 them.
 
+Clock gates
+~~~~~~~~~~~
+
+Every macro clock pin, and every larger group of registers that loads under
+an enable, runs behind a ``rdoq_clock_gate`` of its own. A register group's
+gate is enabled by the OR of every condition under which one of its
+registers is written, so the registers hold the same values as they would on
+``clk``. A register whose own condition equals its gate's enable loads on
+every edge of the gated clock, and the others keep their conditions. Plain
+pipelines, which load on every edge, stay on ``clk``. A macro's ``ce``,
+``ren`` and ``wen`` pins also enable its gate, so its read data hold the
+last word read until the next read, where the ungated models give unknown
+data.
+
+The table lists these gates. The kernel's and the walk stages' gates are
+described under Data flow. The walk's level map and hard EOB flag load under
+the same condition as its request stage and share that stage's gate
+(``u_request_gate``). The number of the coefficient slot that the walk
+releases shares the product stage's gate (``u_prod_gate``) in the same way.
+Lane paths start with ``gen_lane[*].u_lane`` and bank paths with
+``u_xbar_a`` or ``u_xbar_b``. The last column tells whether a gate may open
+while the engine holds no block, as defined for the kernel gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Enable
+     - Open in normal operation
+     - Open with no block held
+   * - ``u_transpose.u_read_gate``
+     - ``ren``
+     - in a cycle when the transpose buffer is read, by a tile read or by a
+       level word read of the output stage
+     - no
+   * - ``u_transpose.u_write_gate``
+     - ``wen``
+     - in a cycle when a row word or a level word is written
+     - no
+   * - ``u_coefbuf.u_read_gate``
+     - ``ren``
+     - in a cycle when the walk reads a record word
+     - no
+   * - ``u_coefbuf.u_write_gate``
+     - ``wen``
+     - in a cycle when a record word is written
+     - no
+   * - ``u_scan.u_access_gate``
+     - ``ce``
+     - in a cycle when the walk reads the scan table, or a ring operation
+       reads or writes it
+     - yes, for ring operations (writes in every lane, reads in lane 0)
+   * - ``u_bank[0-3].u_access_gate``
+     - ``ce``
+     - in a cycle when the bank is granted to a lane, to the step read or to
+       a ring operation
+     - yes, for ring operations (writes in both copies, reads in copy A)
+   * - ``u_front.u_block_gate``
+     - ``block_start``
+     - in the cycle a block's first beat leaves the port registers
+     - no
+   * - ``u_front.u_step_gate``
+     - ``step_granted``
+     - in the cycle after the step read is granted
+     - no
+   * - ``u_config.u_result_gate``
+     - ``config_read | read_done``
+     - in the cycle a ring read of a configuration register starts, and in
+       the cycle a table read takes its data
+     - yes, for ring reads
+   * - ``u_transform.u_row_pass.u_block_gate``
+     - ``beat_valid && beat_first``
+     - in the cycle a block's first beat reaches the lane
+     - no
+   * - ``u_transform.u_row_pass.u_half_row_gate``
+     - ``beat_valid && beat_size && !beat_index[0]``
+     - in the cycle of an even beat of an 8x8 block
+     - no
+   * - ``u_transform.u_row_pass.u_landed_gate``
+     - ``(beat_valid && beat_first) || pop``
+     - at a block's first beat, and in a cycle when a row word leaves the
+       write queue
+     - no
+   * - ``u_transform.u_row_pass.u_skid_gate``
+     - ``skid_push | skid_pop``
+     - in a cycle when a row enters or leaves the skid
+     - no
+   * - ``u_transform.u_quant.u_written_gate``
+     - ``rst | cs_release | cw_en``
+     - in reset, in a cycle when a record word is written, and when the walk
+       releases a coefficient slot
+     - no
+   * - ``u_transform.u_quant.u_descriptor_gate``
+     - ``alloc``
+     - in the cycle the column pass takes a coefficient slot
+     - no
+   * - ``u_context.u_walk_gate``
+     - ``start | issue``
+     - at a walk's start, and in a cycle when the walk issues a scan index
+     - no
+   * - ``u_context.u_held_gate``
+     - ``table_valid & ~table_held & ~table_move``
+     - in the first cycle that a position read from the scan table waits
+     - no
+   * - ``u_context.u_record_gate``
+     - ``read_fresh & hold``
+     - in the cycle after a record read, if a lost grant holds the walk
+     - no
+
+Each of these gates is open throughout scan shift, because ``scan_en``
+drives its test enable.
+
 Modes and scan
 --------------
 
