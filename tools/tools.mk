@@ -65,7 +65,9 @@ endef
 # SIMULATION
 # The four-state simulator runs the bench from unknown start values.
 SIM_EXE ?= poppy
-sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(4)
+# Left alone, the simulator takes every core.
+SIM_THREADS ?= 2
+sim_run = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) $(4)
 
 print-tools:
 	@echo $(SYNTH_EXE) $(notdir $(PNR_EXE)) $(EQ_EXE) $(SIM_EXE)
