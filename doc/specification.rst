@@ -371,10 +371,14 @@ the buffers, 3 scan table ``clk``) are leaves of the register tree and
 balanced with the flops. Targets: insertion at most 350 ps and skew at most
 80 ps over every core flop and macro clock pin at SS and at FF, and registers
 at ports within 50 ps (5% of the period) of the clock's mean arrival.
-The macro clock pins are taken off the net before the tree is built, and each
-is then hung on a buffer of its own, fed from the net above the nearest
-ungated leaf, so that its 25 fF land at the depth of the flops. Hung on a leaf
-directly, macros came up to 88 ps late. The trunks from the pin to the far
+Each macro clock pin is behind its own clock gate (see Clock gates). The
+gates are taken off the net before the tree is built. Each macro then gets a
+buffer of its own, fed from two levels above the nearest ungated leaf, that
+drives its gates, and the gates become ICGx8DC (SLVT) and stand beside the
+macro's pins, so that a gate takes a leaf buffer's place and its 25 fF load
+lands at the depth of the flops. The RTL's ICGx1 takes over 200 ps into that
+load at SS, and a gate hung on the tree directly slowed the leaves beside it
+by up to 80 ps. The trunks from the pin to the far
 legs run on M6 and M7 at double width and spacing. ``ring_clk`` has a small
 tree for the ring node.
 

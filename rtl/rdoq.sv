@@ -103,6 +103,7 @@ module rdoq
   rdoq_front u_front (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .res_valid     (res_valid),
     .res_ready     (front_ready),
     .res_data      (res_data),
@@ -276,6 +277,7 @@ module rdoq
   ) u_xbar_a (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .ring_wr    (bank_wr),
     .ring_rd    (bank_rd),
     .ring_banks (bank_mask),
@@ -299,6 +301,7 @@ module rdoq
   ) u_xbar_b (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .ring_wr    (bank_wr),
     .ring_rd    (1'b0),
     .ring_banks (bank_mask),

@@ -251,14 +251,21 @@ module rdoq_config
   // READ RESULT
   // Held from the acknowledge until the next read. The ring node copies it
   // when the synchronized acknowledge arrives.
-  always_ff @(posedge clk) begin
-    if (config_read || read_done) begin
-      result_kind <= op_kind;
-      result_addr <= op_addr;
-    end
+  logic result_clk;
+
+  rdoq_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (config_read | read_done),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_kind <= op_kind;
+    result_addr <= op_addr;
     if (config_read) begin
       result_data <= {48'd0, config_value};
-    end else if (read_done) begin
+    end else begin
       result_data <= (op_kind == KIND_SCAN) ? {36'd0, scan_rdata} : bank_rdata;
     end
   end

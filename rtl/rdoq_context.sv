@@ -71,6 +71,7 @@ module rdoq_context (
   // registers sit behind one clock gate.
   logic        request_valid;
   logic        request_need;
+  logic        request_clk;
   logic        hold;
 
   assign hold = request_valid & request_need & ~rate_gnt;
@@ -122,11 +123,21 @@ module rdoq_context (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The table stage's index and slot share this gate.
+  logic walk_clk;
+
+  rdoq_clock_gate u_walk_gate (
+    .clk     (clk),
+    .en      (start | issue),
+    .test_en (scan_en),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (start) begin
       walk_current <= walk_next;
       walk_index <= cs_size[walk_next] ? 6'd63 : 6'd15;
-    end else if (issue) begin
+    end else begin
       walk_index <= walk_index - 6'd1;
     end
   end
@@ -208,7 +219,7 @@ module rdoq_context (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (issue) begin
       table_index <= walk_index;
       table_slot <= walk_current;
@@ -240,12 +251,19 @@ module rdoq_context (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_valid & ~table_held & ~table_move) begin
-      held_row <= read_row;
-      held_col <= read_col;
-      held_offset <= read_offset;
-    end
+  logic held_clk;
+
+  rdoq_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (table_valid & ~table_held & ~table_move),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_row <= read_row;
+    held_col <= read_col;
+    held_offset <= read_offset;
   end
 
   always_comb begin
@@ -339,10 +357,17 @@ module rdoq_context (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_fresh & hold) begin
-      held_record <= fresh_record;
-    end
+  logic record_clk;
+
+  rdoq_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (read_fresh & hold),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    held_record <= fresh_record;
   end
 
   assign record = record_held ? held_record : fresh_record;
@@ -356,6 +381,7 @@ module rdoq_context (
   logic [17:0] mag_value;
   logic        mag_sign;
   logic        mag_clk;
+  logic        prod_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -391,10 +417,8 @@ module rdoq_context (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mag_valid & ~hold) begin
-      cs_release_slot <= mag_slot;
-    end
+  always_ff @(posedge prod_clk) begin
+    cs_release_slot <= mag_slot;
   end
 
   // QUANTIZER PRODUCTS
@@ -416,7 +440,6 @@ module rdoq_context (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [25:0] scaled_high;
   logic [15:0] recip;
-  logic        prod_clk;
 
   assign recip = cs_step[64*mag_slot + ((mag_index == 6'd0) ? 32 : 48) +: 16];
   assign scaled_low = mag_value * recip[7:0];
@@ -463,13 +486,12 @@ module rdoq_context (
 
   // LEVEL MAP
   // An index writes its position in the cycle it leaves this stage, before
-  // the next index reads its neighbours here, so no bypass is needed.
+  // the next index reads its neighbours here, so no bypass is needed. The map
+  // and the EOB flag load with the request stage, on its gate.
   logic [7:0][7:0][1:0] level_map;
 
-  always_ff @(posedge clk) begin
-    if (prod_valid & ~hold) begin
-      level_map[prod_row][prod_col] <= clipped;
-    end
+  always_ff @(posedge request_clk) begin
+    level_map[prod_row][prod_col] <= clipped;
   end
 
   // NEIGHBOURS
@@ -560,10 +582,8 @@ module rdoq_context (
   assign hit = level != 15'd0;
   assign kept = found_before | hit;
 
-  always_ff @(posedge clk) begin
-    if (prod_valid & ~hold) begin
-      found <= kept;
-    end
+  always_ff @(posedge request_clk) begin
+    found <= kept;
   end
 
   // RATE REQUEST
@@ -574,7 +594,6 @@ module rdoq_context (
   logic [17:0] request_mag;
   logic        request_sign;
   logic [14:0] request_level;
-  logic        request_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -4,6 +4,7 @@ module rdoq_front
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // residual port
   input  logic                 res_valid,
@@ -131,12 +132,23 @@ module rdoq_front
     beat_first <= first;
     beat_last <= last;
     beat_data <= in_data;
-    if (block_start) begin
-      blk_size <= in_size;
-      blk_plane <= in_plane;
-      blk_lambda <= in_lambda;
-      blk_type <= in_type;
-    end
+  end
+
+  // BLOCK SIDEBAND
+  logic block_clk;
+
+  rdoq_clock_gate u_block_gate (
+    .clk     (clk),
+    .en      (block_start),
+    .test_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    blk_size <= in_size;
+    blk_plane <= in_plane;
+    blk_lambda <= in_lambda;
+    blk_type <= in_type;
   end
 
   // STEP READ
@@ -162,13 +174,21 @@ module rdoq_front
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      step_qidx <= in_qidx;
-    end
-    if (step_granted) begin
-      step_data <= step_rdata;
-    end
+  always_ff @(posedge block_clk) begin
+    step_qidx <= in_qidx;
+  end
+
+  logic step_clk;
+
+  rdoq_clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (step_granted),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_data <= step_rdata;
   end
 
   assign step_req = step_pending;

@@ -167,13 +167,14 @@ module rdoq_lane #(
   assign lvl_rvalid = out_served;
 
   rdoq_sram_buffer u_transpose (
-    .clk   (clk),
-    .ren   (tp_ren),
-    .raddr (tp_raddr),
-    .rdata (tp_rdata),
-    .wen   (tp_wen),
-    .waddr (tp_waddr),
-    .wdata (tp_wdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (tp_ren),
+    .raddr   (tp_raddr),
+    .rdata   (tp_rdata),
+    .wen     (tp_wen),
+    .waddr   (tp_waddr),
+    .wdata   (tp_wdata)
   );
 
   // COEFFICIENT BUFFER
@@ -184,13 +185,14 @@ module rdoq_lane #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   rdoq_sram_buffer u_coefbuf (
-    .clk   (clk),
-    .ren   (coef_rd),
-    .raddr (coef_addr),
-    .rdata (coef_rdata),
-    .wen   (cw_en),
-    .waddr (cw_addr),
-    .wdata (cw_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (coef_rd),
+    .raddr   (coef_addr),
+    .rdata   (coef_rdata),
+    .wen     (cw_en),
+    .waddr   (cw_addr),
+    .wdata   (cw_data)
   );
 
   // SCAN TABLE
@@ -204,12 +206,13 @@ module rdoq_lane #(
   assign scan_rdata = table_rdata;
 
   rdoq_sram_scan u_scan (
-    .clk   (clk),
-    .ce    (table_busy | table_rd),
-    .we    (scan_wr),
-    .addr  (table_busy ? scan_addr : table_addr),
-    .wdata (scan_wdata),
-    .rdata (table_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (table_busy | table_rd),
+    .we      (scan_wr),
+    .addr    (table_busy ? scan_addr : table_addr),
+    .wdata   (scan_wdata),
+    .rdata   (table_rdata)
   );
 
   // WALK

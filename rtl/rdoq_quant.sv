@@ -131,19 +131,18 @@ module rdoq_quant (
   logic        step_pop;
   logic [1:0]  step_gclk;
   logic [1:0]  slot_gclk;
+  logic        written_clk;
+  logic        descriptor_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       occupied   <= '0;
       step_known <= '0;
-      written[0] <= '0;
-      written[1] <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (cs_release && cs_release_slot == 1'(s)) begin
           occupied[s]   <= 1'b0;
           step_known[s] <= 1'b0;
-          written[s]    <= '0;
         end else begin
           if (alloc && alloc_slot == 1'(s)) begin
             occupied[s] <= 1'b1;
@@ -151,9 +150,29 @@ module rdoq_quant (
           if (step_pop && step_slot == 1'(s)) begin
             step_known[s] <= 1'b1;
           end
-          if (cw_en && write_slot == 1'(s)) begin
-            written[s][word_addr] <= 1'b1;
-          end
+        end
+      end
+    end
+  end
+
+  // The flags reset, so the reset opens their gate.
+  rdoq_clock_gate u_written_gate (
+    .clk     (clk),
+    .en      (rst | cs_release | cw_en),
+    .test_en (scan_en),
+    .gclk    (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (rst) begin
+      written[0] <= '0;
+      written[1] <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (cs_release && cs_release_slot == 1'(s)) begin
+          written[s] <= '0;
+        end else if (cw_en && write_slot == 1'(s)) begin
+          written[s][word_addr] <= 1'b1;
         end
       end
     end
@@ -161,7 +180,14 @@ module rdoq_quant (
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || $isunknown({alloc, occupied, alloc_slot})) !alloc || !occupied[alloc_slot]);
 
-  always_ff @(posedge clk) begin
+  rdoq_clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .en      (alloc),
+    .test_en (scan_en),
+    .gclk    (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (alloc && alloc_slot == 1'(s)) begin
         cs_size[s]            <= slot_size[s];

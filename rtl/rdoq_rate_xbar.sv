@@ -7,6 +7,7 @@ module rdoq_rate_xbar #(
 ) (
   input  logic           clk,
   input  logic           rst,
+  input  logic           scan_en,
 
   // ring access, always granted
   input  logic           ring_wr,
@@ -145,39 +146,43 @@ module rdoq_rate_xbar #(
 
   // BANKS
   rdoq_sram_rate u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (ring_wdata),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (ring_wdata),
+    .rdata   (bank_rdata[0])
   );
 
   rdoq_sram_rate u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (ring_wdata),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (ring_wdata),
+    .rdata   (bank_rdata[1])
   );
 
   rdoq_sram_rate u_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (ring_wdata),
-    .rdata (bank_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (ring_wdata),
+    .rdata   (bank_rdata[2])
   );
 
   rdoq_sram_rate u_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (ring_wdata),
-    .rdata (bank_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (ring_wdata),
+    .rdata   (bank_rdata[3])
   );
 
   // READ DATA SELECT

@@ -75,14 +75,32 @@ module rdoq_row_pass (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_first) begin
-      block_size <= blk_size;
-      block_type <= blk_type;
-    end
-    if (beat_valid && beat_size && !beat_index[0]) begin
-      half_row <= beat_data;
-    end
+  // The slot descriptors share this gate.
+  logic block_clk;
+
+  rdoq_clock_gate u_block_gate (
+    .clk     (clk),
+    .en      (beat_valid && beat_first),
+    .test_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_size <= blk_size;
+    block_type <= blk_type;
+  end
+
+  logic half_row_clk;
+
+  rdoq_clock_gate u_half_row_gate (
+    .clk     (clk),
+    .en      (beat_valid && beat_size && !beat_index[0]),
+    .test_en (scan_en),
+    .gclk    (half_row_clk)
+  );
+
+  always_ff @(posedge half_row_clk) begin
+    half_row <= beat_data;
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || $isunknown({beat_valid, beat_last, beat_index, beat_size}))
@@ -107,14 +125,30 @@ module rdoq_row_pass (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (beat_valid && beat_first && next_slot == 1'(s)) begin
-        landed[s]             <= '0;
         slot_size[s]          <= blk_size;
         slot_plane[s]         <= blk_plane;
         slot_type[4*s +: 4]   <= blk_type;
         slot_lambda[16*s +: 16] <= blk_lambda;
+      end
+    end
+  end
+
+  logic landed_clk;
+
+  rdoq_clock_gate u_landed_gate (
+    .clk     (clk),
+    .en      ((beat_valid && beat_first) || pop),
+    .test_en (scan_en),
+    .gclk    (landed_clk)
+  );
+
+  always_ff @(posedge landed_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (beat_valid && beat_first && next_slot == 1'(s)) begin
+        landed[s] <= '0;
       end else if (pop && pop_slot == 1'(s)) begin
         landed[s] <= landed[s] + 5'd1;
       end
@@ -183,6 +217,18 @@ module rdoq_row_pass (
     end else begin
       skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
     end
+  end
+
+  logic skid_clk;
+
+  rdoq_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_push | skid_pop),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (skid_pop) begin
       skid[0]                <= skid[1];
       skid[0].samples[95:48] <= '0;

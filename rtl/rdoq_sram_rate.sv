@@ -1,6 +1,7 @@
 // Rate bank: one 256x64 single-port SRAM macro.
 module rdoq_sram_rate (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,17 @@ module rdoq_sram_rate (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  logic access_clk;
+
+  rdoq_clock_gate u_access_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (access_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
