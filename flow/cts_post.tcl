@@ -47,9 +47,9 @@ proc driver_location {net} {
 }
 
 # MACRO CLOCK PINS
-# Each macro gets a buffer of its own beside its clock pins, fed from the net
-# that feeds the nearest upright leaf of its clock's tree, so that it is
-# clocked with the flops around it. Hung on a leaf itself, a macro's 25 fF
+# Each macro clock gets a buffer of its own beside its clock pins, or its clock
+# gate moves there, fed from the net that feeds the nearest upright leaf of its
+# clock's tree, so that it is clocked with the flops around it. Hung on a leaf itself, a macro's 25 fF
 # pin would slow that leaf and every flop on it.
 set leaves {}
 dict for {net inverted} [tree_nets clk] {
@@ -67,14 +67,33 @@ if {![llength $leaves]} {
   error "cts_post: the clk tree has no ungated leaf"
 }
 
+# A macro clock behind its own gate keeps the gate, which then stands in for
+# the leaf buffer: the macro's buffer feeds it from one level further up the
+# tree. The RTL's gate, ICGx1 in RVT, takes over 200 ps into a macro clock pin
+# at SS, so it becomes the kit's strongest gate, whose delay is within 5 ps of
+# a leaf buffer's. Hung on the tree directly, its 6 fF clock pin slowed the
+# leaves beside it by up to 80 ps.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+if {$macro_gate_master eq "NULL"} {
+  error "cts_post: no ICGx8DC_ASAP7_75t_SL in the libraries"
+}
+
 set by_macro {}
 foreach entry $macro_clock_pins {
-  dict lappend by_macro [lindex $entry 0] [lindex $entry 1]
+  lassign $entry holder pin_name - macro_name
+  dict lappend by_macro $macro_name [list $holder $pin_name]
 }
 set index 0
-dict for {inst_name pin_names} $by_macro {
-  set inst [$block findInst $inst_name]
-  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] - x y
+dict for {macro_name loads} $by_macro {
+  set macro [$block findInst $macro_name]
+  set anchor ""
+  foreach iterm [$macro getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]]} {
+      set anchor $iterm
+      break
+    }
+  }
+  lassign [$anchor getAvgXY] - x y
   set best ""
   set best_distance inf
   foreach leaf $leaves {
@@ -86,25 +105,49 @@ dict for {inst_name pin_names} $by_macro {
     }
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  set gates {}
+  foreach load $loads {
+    lassign $load holder pin_name
+    set inst [$block findInst $holder]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates]} {
+    set upper [$feed getFirstOutput]
+    if {$upper ne "NULL" && [is_tree_cell [$upper getInst]]} {
+      set feed [[[$upper getInst] findITerm A] getNet]
+    }
+  }
 
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clknet_macro_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  foreach pin_name $pin_names {
+  set placed [list $buffer]
+  foreach load $loads {
+    lassign $load holder pin_name
+    set inst [$block findInst $holder]
+    if {[lsearch -exact $gates $inst] >= 0} {
+      $inst swapMaster $macro_gate_master
+      lappend placed $inst
+    }
     [$inst findITerm $pin_name] connect $net
   }
 
-  # The buffer stands just outside the macro's pin edge; legalization finds its row.
-  set box [$inst getBBox]
+  # The buffer and gates stand just outside the macro's pin edge; legalization finds their rows.
+  set box [$macro getBBox]
   set gap [ord::microns_to_dbu 3]
   set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $gap : [$box xMax] + $gap}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts_post: %s (%s) on clkbuf_macro_%d, fed beside %s" $inst_name [join $pin_names {, }] $index \
-    [$leaf_buffer getName]]
+  foreach inst $placed {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "cts_post: %s on clkbuf_macro_%d through %d gates, fed from %s" $macro_name $index [llength $gates] \
+    [$feed getName]]
   incr index
 }
 global_connect
