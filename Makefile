@@ -343,7 +343,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 
-ci-layout: place equiv early check-floorplan check-floorplan-selftest four-state gate-bench gate-bench-selftest
+ci-layout: place equiv early check-floorplan check-floorplan-selftest four-state gate-bench gate-bench-selftest \
+	clock-gate-bench clock-gate-bench-selftest
 
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
@@ -391,7 +392,7 @@ gate-bench-selftest: $(GATE_BENCH_FILES)
 # Every level from a clean checkout to GDS and the hand-off views,
 # then the sign-off command and the project's own checks of what it does not
 # measure: the shift simulation through every chain of the final netlist, the
-# four-state bench runs, the kernel clock-gate bench, the clock targets on
+# four-state bench runs, the kernel and engine clock-gate benches, the clock targets on
 # sign-off's parasitics (insertion, skew, port registers, hold-buffer area,
 # SLVT share), the floorplan rules on the released layout (utilization, the L and its pin
 # edges, macros, routing layers), the abstract's pins and notch, a top-level
@@ -460,6 +461,7 @@ signoff: $(RELEASE_DONE)
 	$(MAKE) --no-print-directory scan-shift || { status=1; failed="$$failed scan-shift"; }; \
 	$(MAKE) --no-print-directory four-state || { status=1; failed="$$failed four-state"; }; \
 	$(MAKE) --no-print-directory gate-bench gate-bench-selftest || { status=1; failed="$$failed gate-bench"; }; \
+	$(MAKE) --no-print-directory clock-gate-bench clock-gate-bench-selftest || { status=1; failed="$$failed clock-gate-bench"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
 	for part in clock-check clock-check-selftest check-floorplan-final check-floorplan-final-selftest \
 		handoff-abstract-check handoff-abstract-selftest pin-trial handoff-liberty-check handoff-liberty-selftest \
@@ -483,6 +485,7 @@ include mk/handoff.mk
 include mk/paths.mk
 include mk/correlation.mk
 include mk/power.mk
+include mk/clock_gates.mk
 
 handoff: handoff-timing
 
