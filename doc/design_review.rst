@@ -179,8 +179,9 @@ findings went into release 1.1.
        route nor an abutting pin of reconstruction reaches them.
      - high
      - A metal-only ECO on the routed layout extends each pin on its own
-       layer and track to the notch edge. The abstract obstructs only the L
-       and states the L's corners in its header.
+       layer and track to the notch edge (release 1.1; P5 replaces it). The
+       abstract obstructs only the L and states the L's corners in its
+       header.
      - sign-off ``frozen`` (pins alone changed), ``routing`` and ``drc`` on
        the released layout; ``make pin-trial`` (passes) and
        ``make pin-trial-1.0`` (fails); ``make handoff-abstract-check`` and
@@ -220,3 +221,90 @@ findings went into release 1.1.
        checked with further seeds.
      - ``signoff run --only drc --seed N``; ``make drc-windows``;
        ``runs/release_1.1.rst``
+
+Power review
+------------
+
+The release 1.1 layout and its power table were read for power recovery in
+the same outline, and the findings below went into release 1.2. Figures are
+at TT on sign-off's workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The power baseline counted the macros' Liberty clock energy as
+       logic. Sign-off's ``macro_power_mw`` is 103.1 mW (64.1 mW from the
+       macros' views and the locked 39 mW added to them), so
+       ``power_mw`` less ``macro_power_mw`` is 10.96 mW, not 75.1 mW.
+     - medium
+     - The baseline gives both readings, and the release is held to both:
+       at most 9.87 mW of standard-cell power (10% below 10.96) and at
+       most 106.6 mW in all.
+     - ``make power-report``; ``runs/power_baseline.rst``; sign-off
+       ``power``
+   * - P2
+     - Every macro clock pin toggles every cycle, and the views charge
+       1.345 pJ an edge: 61.9 mW, while the macros are enabled in 1.5% to
+       13% of the cycles.
+     - high
+     - Each macro clock runs behind its own clock gate, enabled by the
+       macro's ``ce``, ``ren`` or ``wen``.
+     - sign-off ``power``, ``equiv``, ``rtl``; ``make clock-gate-bench``
+   * - P3
+     - 2,712 flops have no clock gate and take 3.35 mW, most of them
+       registers that load under an enable.
+     - medium
+     - Twelve register groups get gates enabled by the OR of their write
+       conditions.
+     - sign-off ``power``, ``bench``, ``equiv``; ``make equiv``; ``make
+       clock-gate-bench`` and its self-test
+   * - P4
+     - With the RTL's ICGx1 on each macro clock, the macros came 150 to
+       190 ps late at SS after the tree (over 200 ps into 25 fF), setup
+       missed by 131 ps and hold repair took 7,145 buffers. Hung directly
+       on the tree, the stronger gate's 6 fF clock pin made nearby leaves
+       80 ps late.
+     - high
+     - The tree step makes each macro's gates ICGx8DC beside its pins,
+       driven by a buffer from two levels above the nearest ungated leaf.
+     - ``make cts`` clock report; sign-off ``clocks`` and ``slack``;
+       ``make clock-check``
+   * - P5
+     - The coefficient pins ended two tracks short of the notch edges and
+       needed an ECO, whose router check had to accept 166 markers where
+       the pins met the notch obstruction.
+     - medium
+     - On M4 to M7 the notch obstruction starts 72 nm inside the notch, and
+       the floorplan places the pins on the edges. The ECO stage and the
+       ``[frozen]`` table are gone.
+     - the router's marker report (``5_route_drc.rpt``, empty); sign-off
+       ``routing`` and ``drc``; ``make check-floorplan-final`` with no edge
+       tolerance and its self-test; ``make pin-trial``
+   * - P6
+     - The repair margins (hold 13 ps, setup 8 ps) were fitted on one
+       layout.
+     - low
+     - The flow's correlation to sign-off was measured again on the new
+       layout, and both margins are kept.
+     - ``make rc-compare``; ``runs/correlation.rst``
+   * - P7
+     - The hand-off SDC counts output delays from the reference register's
+       late arrival, which is kinder to the pipe than its early arrival.
+     - medium
+     - The path classes time every output group under the stricter reading
+       too, and the integration notes give both.
+     - ``make path-classes`` and its self-test; ``doc/integration.rst``
+   * - P8
+     - The integration notes gave no power at SS, where leakage is highest,
+       for the pipe's power and drop budgets.
+     - low
+     - The notes give the block's power at TT and at SS 100 C, total and
+       leakage.
+     - ``make power-report`` (``scripts/power_corner.tcl``)
