@@ -5,11 +5,11 @@ These notes are for placing Darjeeling-RDOQ in an encoder pipe. The block is
 routed and signed off as one flat level in an L, the 231.12 um bounding
 square less its north-east quarter. The ports and their behaviour are in the
 interface note, and the build in the specification. Figures below come from
-the closure run (``make signoff`` from a clean checkout of ``34a81da``,
-``runs/closure.rst``) unless another run is named. Release 1.1
-(``runs/release_1.1.rst``) signed off the same routed layout with the
-coefficient pins extended to the notch edges, and gave the same timing,
-clock and power figures.
+release 1.2's record run (``make signoff SIGNOFF_ARGS=--record`` on
+``30d846b``, the layout of release 1.2, ``runs/release_1.2.rst``) unless
+another run is named. Release 1.2 is a new layout of the same function,
+outline, pins and macro placement as release 1.1, with clock gates on every
+macro clock and on twelve register groups, and with less power.
 
 Views
 -----
@@ -27,10 +27,10 @@ ones are built only.
      - Size
    * - routed database, DEF and GDS
      - ``rdoq.odb``, ``rdoq.def``, ``rdoq.gds``
-     - 254.5, 152.7 and 164.9 MB
+     - 253.3, 152.2 and 164.5 MB
    * - netlist with scan
      - ``rdoq.v``
-     - 14.9 MB
+     - 14.8 MB
    * - abstract
      - ``rdoq.lef`` (``views/rdoq.lef``)
      - 98 kB
@@ -39,7 +39,7 @@ ones are built only.
      - 1.0 MB each
    * - parasitics, one file a corner
      - ``spef/rdoq_SS.spef``, ``_TT``, ``_FF``
-     - 207.4 MB each
+     - 206.1 MB each
    * - constraints, one file a mode
      - ``sdc/rdoq_func.sdc``, ``sdc/rdoq_shift.sdc``
      - 0.2 MB each
@@ -53,8 +53,8 @@ Each corner has a late model (``rdoq_SS_max.lib``) and an early model
 (``rdoq_SS_min.lib``). Both are measured on the flat netlist and SPEF with
 sign-off's derates, in a session that loads that corner alone, from the
 functional constraints without ``set_driving_cell``. The late model holds the
-latest clock-to-output delays and the early model the earliest, which differ
-by 19 to 86 ps at this layout. The setup and hold constraints are the same in
+latest clock-to-output delays and the early model the earliest, which
+differed by 19 to 86 ps at the release 1.1 layout. The setup and hold constraints are the same in
 both, because each already pairs the late data with the early capture clock
 or the reverse. Clock uncertainty is left out, since the top's SDC adds its
 own. The tables run over the clock pin's slew (0 to 80 ps), the data pin's
@@ -92,8 +92,9 @@ with the flat netlist and SPEF at the same corner, both with derates. It
 fails above 0.5 ps. The resets' paths to the valid outputs are left out on
 both sides, because under their bound the timer takes the output delay
 without its reference register's arrival, which a top that holds the SDC's
-delays as numbers cannot do. In the release 1.1 run the worst difference
-was 0.01 ps at SS, TT and FF, over 778 port slacks a corner.
+delays as numbers cannot do. In the release 1.2 record run every port slack
+was within the check's 0.5 ps at SS, TT and FF, over 778 port slacks a
+corner.
 
 The flat timing takes the reference register's late clock arrival for
 ``-max`` port delays and its early arrival for ``-min`` ones, at outputs
@@ -102,13 +103,12 @@ reading in both checks. Counted from the early arrival, an output's setup
 required time comes earlier by the spread between the register's two
 arrivals, and counted from the late arrival its hold required time comes
 later by the same amount. This is a property of the hand-off SDC rather than
-of the models. The path classes of the release 1.1 layout (``make
-path-classes`` on that layout with sign-off's parasitics) time every output
-under both readings, with no credit for the clock path that the register
-shares with the launching flop. That session picks the reference register at
-each corner alone, and at SS its arrivals are 39.3 ps apart for ``clk`` and
-20.2 ps for ``ring_clk``. The hand-off SDC's ``clk`` register, chosen over
-all three corners, has a spread of 34.5 ps at SS. The reset bounds to
+of the models. The path classes of the release 1.2 layout (``make
+path-classes`` in the record run, with sign-off's parasitics) time every
+output under both readings, with no credit for the clock path that the
+register shares with the launching flop. That session picks the reference
+register at each corner alone, and at SS its arrivals are 41.5 ps apart for
+``clk`` and 22.6 ps for ``ring_clk``. The reset bounds to
 ``dec_valid``, ``lvl_valid`` and ``coef_valid`` take no reference arrival,
 keep their slack and remain the worst setup paths of their groups.
 
@@ -122,29 +122,29 @@ keep their slack and remain the worst setup paths of their groups.
      - Worst path from the reference register, early arrival (ps)
    * - decision
      - 550 ps
-     - +38.7
-     - +38.7
-     - +147.5
+     - +17.6
+     - +17.6
+     - +120.0
    * - levels
      - 500 ps
-     - +43.1
-     - +43.1
-     - +169.7
+     - +43.6
+     - +43.6
+     - +150.4
    * - coefficients
      - 350 ps
-     - +131.1
-     - +131.1
-     - +372.8
+     - +142.9
+     - +142.9
+     - +345.1
    * - ring
      - 4 ns
-     - +5,750.1
-     - +5,730.0
-     - +5,730.0
+     - +5,593.5
+     - +5,570.9
+     - +5,570.9
 
 No output group would miss its budget under the stricter reading. Hold at
-FF counted from the late arrival, 22.4 ps after the early one for ``clk``
-and 10.8 ps for ``ring_clk``, stays positive too, and its least slack is
-+35.6 ps at the coefficient outputs.
+FF counted from the late arrival, 24.2 ps after the early one for ``clk``
+and 14.9 ps for ``ring_clk``, stays positive too, and its least slack is
++30.7 ps at the coefficient outputs.
 
 Placement in the pipe
 ---------------------
@@ -191,19 +191,22 @@ Clocks
 
 ``clk`` enters at the east end of the west leg's north edge and drives one
 balanced tree. The block's own insertion from the pin to the registers is
-about 252 ps at SS, 194 ps at TT and 162 ps at FF, the mean that the port
-budgets count from. The latest sink is at 300.7 ps at SS and 198.2 ps at
-FF, and skew over every flop and macro clock pin is 30.6 by sign-off (41.0 at SS and 33.7 at FF by the clock judge) ps. The pipe's
-tree must deliver ``clk`` to the pin so that the pipe's own registers at the
-block's ports meet the budgets below, which means the pipe's registers
-should see the clock about 252 ps (SS) after the block's pin does, or the
-difference must come out of the port budgets.
+about 270 ps at SS, 208 ps at TT and 174 ps at FF (sign-off's mean
+arrival), the mean that the port budgets count from. The latest sink is at
+321.3 ps at SS and 210.3 ps at FF, and skew over every flop and macro clock
+pin is 46.1 ps by sign-off (55.6 ps at SS and 38.8 ps at FF by the clock
+judge). The pipe's tree must deliver ``clk`` to the pin so that the pipe's
+own registers at the block's ports meet the budgets below, which means the
+pipe's registers should see the clock about 270 ps (SS) after the block's
+pin does, or the difference must come out of the port budgets.
 
-The 23 macro clock pins arrive 1 to 31 ps after the mean of the flops that
-talk to them at SS and 3 to 24 ps at FF, and the worst hold slack on those
-paths is 13.7 ps at FF (``views/macro_clock.txt``). ``ring_clk`` is
+Each of the 23 macro clock pins runs behind a clock gate of its own, which
+stands beside the macro and is driven from the tree. The pins arrive from
+36 ps before to 5 ps after the mean of the flops that talk to them at SS,
+and from 20 ps before to 9 ps after at FF, and the worst hold slack on
+those paths is 13.6 ps at FF (``views/macro_clock.txt``). ``ring_clk`` is
 asynchronous to ``clk`` and needs no balancing with it. Its own tree reaches
-the ring node in about 130 ps at SS and 78 ps at FF.
+the ring node in about 171 ps at SS and 111 ps at FF.
 
 Boundary timing
 ---------------
@@ -223,24 +226,30 @@ later than that by more than the hold slack of its port would miss hold.
      - Hold slack, FF (ps)
    * - residual inputs
      - 400 ps
-     - +81.3
-     - +18.7
+     - +65.0
+     - +8.6
    * - decision outputs
      - 550 ps
-     - +38.7
-     - +39.3
+     - +17.6
+     - +31.9
    * - level outputs
      - 500 ps
-     - +43.1
-     - +31.4
+     - +43.6
+     - +27.7
    * - coefficient outputs
      - 350 ps
-     - +131.2
-     - +21.4
+     - +142.9
+     - +24.1
    * - ring
      - 4 ns of the 10 ns ``ring_clk`` cycle
-     - +5,228.3
-     - +18.8
+     - +4,750.7
+     - +20.0
+
+The residual inputs' hold slack at FF is +8.6 ps (``res_qidx[4]`` into the
+front end's port register), against +18.7 ps in release 1.1, so the pipe's
+registers that drive them may be clocked at most 8.6 ps after the block's
+mean arrival at FF. The setup figures are the path classes' (``make
+path-classes`` in the record run).
 
 Resets
 ------
@@ -264,7 +273,16 @@ and repeats every frame that comes back without its done bit.
 Power
 -----
 
-The block draws 114.1 mW at TT on the bench's workload run. Static drop
-inside the block is 1.39% of VDD and 1.32% of VSS, with the grid fed on
-every M9 strap, against a budget of 3% a rail. The pipe's grid must feed the
-M9 straps and keep its own drop within the remaining 1.61% (VDD) and 1.68% (VSS) of the supply.
+The block draws 53.3 mW at TT on sign-off's workload run (release 1.1:
+114.1 mW), of which 39 mW are the macros' locked figures, 6.5 mW the
+macros' views and 7.8 mW the standard cells. Leakage is 2.46 mW at TT. At
+SS, 0.63 V, 100 C, the same activity gives 14.6 mW before the locked macro
+figures, 53.6 mW with them, of which 4.08 mW is leakage (1.89 mW in the
+standard cells and 2.19 mW in the macros, whose typical view serves every
+corner); ``make power-report`` gives the split by unit and clock gate.
+Each of the eight pipes pays these figures once.
+
+Static drop inside the block is 0.68% of VDD and 0.55% of VSS at TT, with
+the grid fed on every M9 strap, against a budget of 3% a rail. The pipe's
+grid must feed the M9 straps and keep its own drop within the remaining
+2.32% (VDD) and 2.45% (VSS) of the supply.

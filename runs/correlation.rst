@@ -313,17 +313,147 @@ grew 0.4% (``clock_route_slow.txt`` of each run). On sign-off's parasitics the
 trial's clock reads 300.7 ps of insertion and 41.0 ps of skew at SS, from
 ``scripts/clock_report.tcl`` run by hand on ``rc2``.
 
+Release 1.2 layout
+------------------
+
+The margins were fitted on the layout of release 1.0. The clock-gated layout
+of release 1.2 has another tree (the macro clocks behind gates, skew 55.6 ps
+at SS against 41.0), so ``make rc-compare`` ran again on it, with the record
+run's sign-off folder (``make signoff SIGNOFF_ARGS=--record`` on ``30d846b``,
+final DEF ``1906869b...``) and the fitted values of ``flow/rc.tcl``.
+Estimate over extraction, summed over each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - C, placement
+     - C, global route
+     - R, placement
+     - R, global route
+   * - clock
+     - 1,192
+     - 1.114
+     - 1.136
+     - 0.744
+     - 1.026
+   * - data
+     - 116,433 / 116,959
+     - 1.036
+     - 0.996
+     - 0.790
+     - 0.969
+   * - hold
+     - 6,328
+     - 1.108
+     - 1.019
+     - 0.805
+     - 1.010
+
+.. list-table:: Worst slack and clock arrival (ps)
+   :header-rows: 1
+
+   * - Parasitics
+     - setup SS
+     - hold FF
+     - hold SS
+     - setup FF
+     - insertion SS
+   * - placement estimate
+     - -17.1
+     - 13.0
+     - 31.3
+     - 142.2
+     - 315.2
+   * - global-route estimate
+     - 19.1
+     - 13.0
+     - 31.4
+     - 178.5
+     - 315.6
+   * - extracted, same session
+     - 21.7
+     - 5.6
+     - 30.8
+     - 174.4
+     - 321.4
+   * - sign-off
+     - 17.6
+     - 8.5
+     - 30.8
+     - 171.5
+     -
+
+.. list-table:: Estimate less extraction over the 500 worst extracted endpoints (ps; positive is optimistic)
+   :header-rows: 1
+
+   * - Estimate
+     - Check
+     - Median
+     - p5
+     - p95
+     - p99
+     - Max
+   * - placement
+     - setup SS
+     - -10.0
+     - -17.9
+     - -2.4
+     - 1.2
+     - 6.7
+   * - placement
+     - hold FF
+     - 0.7
+     - -0.2
+     - 3.2
+     - 5.4
+     - 7.1
+   * - global route
+     - setup SS
+     - -6.2
+     - -11.1
+     - -1.2
+     - 0.7
+     - 3.6
+   * - global route
+     - hold FF
+     - 0.4
+     - -0.7
+     - 4.1
+     - 5.8
+     - 12.3
+
+The fitted values still hold on the new layout: the global-route estimate is
+within 2% of the extraction in capacitance and resistance for data and hold
+nets, and 14% high in clock capacitance. On the critical endpoints the
+estimate is at most 3.6 ps optimistic for setup at SS and 12.3 ps for hold at
+FF. The flow repairs with margins of 8 ps (setup) and 13 ps (hold), which
+still cover both, the hold margin by 0.7 ps, so both are kept. The worst hold
+at FF read +13.0 ps in the flow's estimate, +5.6 ps on the extraction in the
+same session and +8.5 ps in sign-off, which also counts its own clock
+reading; hold at FF is the figure with the least room at this layout.
+
+An earlier trial of the clock-gated RTL (before the last two edits of
+``d761d2e``, sign-off's slack, clocks, power and IR checks only) gave setup
+p99 6.9 and max 8.7 ps and hold p99 9.6 and max 11.8 ps by the same
+comparison at global route. One setup endpoint there was 0.7 ps beyond the
+setup margin, where sign-off read +28.7 ps of setup slack, so setup did not
+bind.
+
 Open items
 ----------
 
 - The full sign-off and ``make signoff`` were not run on ``rc2``, so DRC,
   LVS, equivalence, the scan shift and the floorplan rules are unchecked.
-- The fit comes from one layout. The trial's own fit (``rc2``) agrees on
+- The fit came from one layout, and was checked, not refitted, on the
+  layout of release 1.2 (section above). The trial's own fit (``rc2``) agrees on
   resistance within 1%, but its capacitance differs by up to 9% on M3 and 5%
   on M2 and M7.
 - Placement still estimates with the platform's values. Whether the fitted
   values can serve there without overflow was tried only once.
-- The margins cover the largest optimism seen on one layout. ``rc2`` showed
+- The margins cover the largest optimism seen on the two layouts
+  measured, the hold margin on release 1.2's by only 0.7 ps. ``rc2`` showed
   setup optimism up to 18 ps on single endpoints at global route, which the
   setup margin of 8 ps does not cover. Sign-off passed all the same, as no
   endpoint fell below +16.6 ps in the extraction.
