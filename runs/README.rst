@@ -6,7 +6,7 @@ One row for each run that decided something. Timing is at SS with 5% OCV and
 give its own estimate of the layout. Area is standard-cell area without the
 macros (7,286 um2 with three lanes). The DRC column counts the markers on
 the windows that the deck ran on: 116 of the die's 576 in sign-off's default
-draw (``release_1.1.rst`` lists the further draws).
+draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,40 @@ draw (``release_1.1.rst`` lists the further draws).
      - 115,105
      - 16,326
      - ``release_1.1.rst``
+   * - clock-gated trial, sign-off's slack, clocks, power and IR checks
+     - clock gates, before the last two edits of ``d761d2e`` (tree step
+       as in ``5effc02``)
+     - GDS, partial sign-off
+     - +28.7 (SS)
+     - 0
+     - +6.7 (FF)
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - ``release_1.2.rst``, ``correlation.rst``
+   * - release 1.2 layout, make signoff with --record
+     - ``d761d2e`` (flow ``30d846b``)
+     - GDS, SIGNOFF PASS, views
+     - +17.6 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (22 draws, 375 windows)
+     - 114,446
+     - 16,300
+     - ``release_1.2.rst``, ``correlation.rst``
+   * - release 1.2, make signoff with --release
+     - ``d761d2e`` (flow ``e16a329``)
+     - GDS, SIGNOFF PASS at release, views
+     - +17.6 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 114,446
+     - 16,300
+     - ``release_1.2.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

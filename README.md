@@ -12,56 +12,65 @@ quarter is left to reconstruction.
 ![Routed layout](doc/rdoq_layout.png)
 
 The picture of the routed layout is drawn by `make picture doc-picture` from
-the final DEF of release 1.0; release 1.1 changes only the coefficient pins
-at the notch edges (`runs/release_1.1_notch.png`).
+the final DEF of release 1.2 (`runs/release_1.2_notch.png` shows the inner
+corner, where the coefficient pins meet the notch edges).
 
-**Status: release 1.1** (commit `51abc03`). `make signoff
-SIGNOFF_ARGS=--release`, run from a clean checkout of that commit with the
-locked limits beside it, rebuilt the release 1.0 layout, the metal-only ECO
-that extends the 83 coefficient pins to the notch edges (`make eco`) and the
-hand-off views, and gave **SIGNOFF PASS** (31 checks passed, nothing
-pending; `frozen` judged the ECO: no cell added, moved, resized or removed,
-and only the pin shapes on M4 to M7 changed), and every one of the project's
-own checks in it passed (`runs/release_1.1.rst`). Release 1.0 (`875840e`,
-`runs/release_1.0.rst`) signed off the same routed layout. The RTL is
-frozen: a change needs a reason from a report, a review finding or a failing
-test. The two changes since the freeze came from the synthesis log
-(`03c8774`, padded lane inputs of the rate crossbar) and from the rtl
-check's pairing (`c9f4a30`, the corner stage's one-bit lane arrays packed),
-and both left the netlist unchanged. The outline is the frozen 231.12 um
-bounding square of the L (53,416.5 um2, the die-area goal).
+**Status: release 1.2** (commit `e16a329`). Release 1.2 is a new full
+layout for less power, in the same outline and with the same function,
+clock, pin edges, pin order and macro placement as release 1.1: every macro
+clock pin and twelve register groups run behind clock gates, the tree step
+drives the macros' gates from the tree, and the floorplan places the 83
+coefficient pins on the notch edges, so the pin ECO of release 1.1 is gone.
+`make signoff SIGNOFF_ARGS=--release`, run from a clean checkout of that
+commit with the locked limits beside it, rebuilt every stage to the GDS and
+the hand-off views and gave **SIGNOFF PASS**, and every one of the
+project's own checks in it passed (`runs/release_1.2.rst`). Power at
+sign-off's workload fell from 114.1 to 53.3 mW, the standard cells' share
+from 10.96 to 7.84 mW (-28.5%), and leakage at SS 100 C from 4.60 to
+4.08 mW. Release 1.1 (`51abc03`, `runs/release_1.1.rst`) and release 1.0
+(`875840e`, `runs/release_1.0.rst`) signed off the layout before it. The
+RTL is frozen: a change needs a reason from a report, a review finding or a
+failing test. The clock gates came from the power report
+(`runs/power_baseline.rst`, commit `d761d2e`). The outline is the frozen
+231.12 um bounding square of the L (53,416.5 um2, the die-area goal).
 
 ## Targets and results
 
-Routed figures come from the release 1.1 run (`make signoff
-SIGNOFF_ARGS=--release` on `51abc03`), at SS, 0.63 V, 100 C with 5% OCV and
-hold also at FF. Bench figures come from the same run.
+Routed figures come from the release 1.2 runs (`make signoff
+SIGNOFF_ARGS=--record` on `30d846b`, and `--release` on `e16a329`, which
+rebuilt the same final DEF), at SS, 0.63 V, 100 C with 5% OCV and hold also
+at FF. Bench figures come from the same runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +16.9 ps at SS (+136.1 TT, +189.1 FF), TNS 0 | sign-off, routed |
-| Hold | uncertainty 8 ps, SS and FF | +10.2 ps at FF, +18.0 at TT, +26.0 at SS, TNS 0 | sign-off, routed |
-| Clock skew | at most 80 ps over flops and macro pins | 30.6 ps (sign-off); 41.0 ps SS, 33.7 ps FF (clock judge) | sign-off and clock judge, routed |
-| Insertion delay | at most 350 ps | 300.7 ps latest at SS, 198.2 ps at FF | clock judge on sign-off's parasitics |
-| Port registers | within 50 ps of the clock's mean | 11.0 ps | clock judge |
-| Hold buffers | under 10% of cell area | 2.09% | clock judge |
-| SLVT share | at most 32% of cells | 20.1% | clock judge |
-| Static IR drop | at most 3% a rail | 1.39% VDD, 1.32% VSS at 114.1 mW | sign-off, routed |
+| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +17.6 ps at SS (+118.2 TT, +171.5 FF), TNS 0 | sign-off, routed |
+| Hold | uncertainty 8 ps, SS and FF | +8.5 ps at FF, +19.1 at TT, +30.8 at SS, TNS 0 | sign-off, routed |
+| Clock skew | at most 80 ps over flops and macro pins | 46.1 ps (sign-off); 55.6 ps SS, 38.8 ps FF (clock judge) | sign-off and clock judge, routed |
+| Insertion delay | at most 350 ps | 321.3 ps latest at SS, 210.3 ps at FF | clock judge on sign-off's parasitics |
+| Port registers | within 50 ps of the clock's mean | 9.9 ps (clock judge), 26.4 ps (sign-off) | clock judge, sign-off |
+| Hold buffers | under 10% of cell area | 1.74% (3,529 cells) | clock judge |
+| SLVT share | at most 32% of cells | 12.7% | clock judge |
+| Static IR drop | at most 3% a rail | 0.68% VDD, 0.55% VSS at 53.3 mW | sign-off, routed |
+| Power at sign-off's workload, TT | at most 106.6 mW; standard cells at most 9.87 mW (10% below release 1.1) | 53.3 mW; standard cells 7.84 mW (release 1.1: 114.1 and 10.96) | sign-off power; `make power-report` |
+| Leakage at SS, 100 C | no higher than release 1.1's 4.60 mW | 4.08 mW | `make power-report` |
 | Sustained rate | at most 72 cycles per 8x8 block | 68 | sign-off bench |
-| Latency, last beat to record | at most 120 cycles | 108 (108 to 109 over seeds 1 to 16) | sign-off bench; `runs/admission.rst` |
+| Latency, last beat to record | at most 120 cycles | 108 | sign-off bench; `runs/admission.rst` |
 | Starting utilization | 54% | 53.5% of the L | `make floorplan` |
 | Die area (goal from the freeze) | at most 53,416.5 um2 | 53,416.5 um2 | sign-off goals |
-| Scan chains | at most 300 flops | 64 chains, 15,341 flops, all 64 shift clean on the final netlist | `make scan-shift` |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | sign-off coverage |
-| Cells | planned 50,000 (estimate) | 103,831 synthesized with three lanes | `make synth`, runs/trial_synthesis.rst |
-| DRC, routing | no marker beyond a stock block's | 0 and 0; DRC on 116 of the die's 576 windows (the default draw), and 0 on each of 21 further draws, which together covered 370 of the 576 windows | sign-off, routed; `signoff run --only drc --seed N` |
+| Scan chains | at most 300 flops | 64 chains, 15,341 flops (6 reset synchronizer stages left out), all 64 shift clean on the final netlist | `make scan-shift` |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | sign-off coverage |
+| Cells | planned 50,000 (estimate) | 104,179 synthesized with three lanes | sign-off design; runs/trial_synthesis.rst |
+| DRC, routing | no marker beyond a stock block's | 0 and 0; the router's own report at the notch pins is empty; DRC 0 on each of 22 draws, which together covered 375 of the 576 windows (374 of the L's 432) | sign-off, routed; `signoff run --only drc --seed N` |
 
-**Open.** Sign-off's DRC samples windows: 22 draws covered 370 of the 576,
-and 63 windows of the L were never drawn. Mutant survivor 96 (the kernel's
-clock gate held open while idle) changes no port, so only the separate gate
-bench (`make gate-bench`) catches it. The hand-off SDC counts output delays
-from its reference register in a way that is optimistic for the pipe's
-outputs by up to 34.5 ps at SS. `runs/release_1.1.rst` lists the rest.
+**Open.** Sign-off's DRC samples windows (22 draws covered 374 of the L's 432 windows, and 58 were never drawn). Mutant survivor 96
+(the kernel's clock gate held open while idle) changes no port, so only the
+separate gate bench (`make gate-bench`) catches it. The hand-off SDC counts
+output delays from its reference register in a way that is kind to the
+pipe's outputs; the path classes time them under the stricter reading too,
+and none misses. The flop skew rose from 30.6 to 46.1 ps (sign-off) with the
+gated macro clocks, and the residual inputs' hold slack at FF fell to
++8.6 ps. The hold margin of the flow covers the largest optimism seen on
+this layout by 0.7 ps. `runs/release_1.2.rst` lists the rest.
 
 ## Hand-off views
 
@@ -72,7 +81,9 @@ notch open, the L's corners in its header) and the macro clock-arrival table
 into `build/rdoq/handoff`. The small text views are committed in `views/`
 and sign-off compares them with the rebuilt ones; `doc/integration.rst`
 gives their sizes and how the pipe uses them. `make pin-trial` routes a
-small top to every coefficient pin of the abstract.
+small top to every coefficient pin of the abstract. `make power-report`
+splits sign-off's power by class, unit and clock gate and times the same
+activity at SS and TT.
 
 ## Layout of the repository
 
@@ -85,7 +96,7 @@ small top to every coefficient pin of the abstract.
 | `scripts/` | checks of the project's own: floorplan and scan rules, placement checks, density, drop estimate, picture |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
 | `signoff/` | sign-off configuration and the locked limits |
-| `mk/` | make rules of the hand-off views, path classes and parasitic correlation |
+| `mk/` | make rules of the hand-off views, path classes, parasitic correlation, power report and clock-gate bench |
 | `views/` | the committed abstract, Liberty models and macro clock table |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
@@ -100,15 +111,16 @@ It runs the function checks (`signoff run signoff/rdoq.toml --only
 lock,design,bench,mutants,coverage`) beside the flow through placement with
 its checks, the equivalence check of the placed netlist against the RTL,
 sign-off's early checks on the placed DEF, the floorplan and scan rules with
-their self-test, every bench run in the four-state simulator, and the
-kernel clock-gate bench with its self-test. It takes
-about 10 minutes on 15 cores.
+their self-test, every bench run in the four-state simulator, the kernel
+clock-gate bench and the bench of the other clock gates
+(`make clock-gate-bench`), each with its self-test. It took 12
+minutes on 15 cores on a clean clone (release 1.2).
 
-`make signoff` runs outside CI, in about 95 minutes on 15 cores: it
-rebuilds every stage to the GDS, the ECO stage and the hand-off views, and
-then runs every part even after a failure: the shift simulation through
-every chain of the final netlist, the four-state bench runs, the kernel
-clock-gate bench with its self-test, the whole sign-off
+`make signoff` runs outside CI, in about 100 minutes on 15 cores: it
+rebuilds every stage to the GDS and the hand-off views, and then runs every
+part even after a failure: the shift simulation through every chain of the
+final netlist, the four-state bench runs, both clock-gate benches with their
+self-tests, the whole sign-off
 (`SIGNOFF_ARGS=--record` writes runs/signoff.csv), the clock judge on
 sign-off's parasitics (insertion, skew, port registers, hold-buffer area,
 SLVT share) with its self-test, the floorplan rules on the released DEF with
@@ -117,10 +129,11 @@ and the path classes (`make path-classes`). A trial layout in another
 folder is judged with `signoff run signoff/rdoq.toml -D build=FOLDER`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
-`eco`, `equiv`, `early`, `picture`, `notch-picture`, `check-floorplan`,
+`equiv`, `early`, `picture`, `notch-picture`, `check-floorplan`,
 `square-density`, `ir-estimate`, `four-state`, `gate-bench`, `scan-shift`,
 `clock-check`, `check-floorplan-final`, `handoff`, `views`, `pin-trial`,
-`pin-trial-1.0`, `path-classes`, `rc-compare`, `drc-windows`; the Makefile
+`pin-trial-1.0`, `path-classes`, `rc-compare`, `drc-windows`,
+`clock-gate-bench`, `power-report`; the Makefile
 and `mk/` list them.
 
 ## Required tools
