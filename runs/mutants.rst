@@ -122,3 +122,19 @@ replaced by 1) and must see the latency run fail on the check. CI and
 Not run: ``rdoq_gate_tb`` on a synthesized or routed netlist. Sign-off's
 gate-level runs were not repeated for this change, because its bench did not
 change.
+
+Release 1.2, clock-gated RTL
+----------------------------
+
+The RTL of ``d761d2e`` adds 53 clock gates. In the release 1.2 record and
+release runs (``make signoff``, ``runs/release_1.2.rst``) sign-off's mutant
+draw caught 30 of 30 over all modules and 19 of 20 in control logic (one
+other proved equivalent), and the survivor is 96 as before
+(``rtl/rdoq_kernel.sv:661``, ``valid0 | valid1 | valid2`` stuck at 1). Lines
+were 1,724 of 1,731 (99.6%) and branches 712 of 716 (99.4%); the branches
+not taken are ``rdoq_quant.sv:41``, ``rdoq_reset_sync.sv:19``,
+``rdoq_ring.sv:45`` and ``rdoq_row_pass.sv:237``. The draw holds no mutant
+of the new gates' enables. ``make clock-gate-bench`` checks those gates in
+idle cycles, and its self-test holds the transpose and coefficient buffers'
+write gates open on a copy of the RTL and must see the bench fail; it was
+not run on a netlist.
