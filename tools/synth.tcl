@@ -16,7 +16,12 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+# A configuration's defines (the lane count), none for the released one.
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+  lappend defines -define $define
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$defines {*}$::env(SYNTH_RTL)
 # The constraints source sign-off's own procedures, which lie outside their folder.
 read_sdc -read_dir $::env(SYNTH_SDC_INCLUDES) $::env(SYNTH_SDC)
 

@@ -3,7 +3,7 @@ SIGNOFF_HOME ?= /opt/signoff
 SYNTH_EXE ?= gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null)
 
-synth_run = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(2)" \
+synth_run = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(2)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_SDC_INCLUDES=$(SIGNOFF_HOME) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_STAGES=$(WORK_HOME)/synth/stages SYNTH_NETLIST=$(1) $(SYNTH_EXE) tools/synth.tcl
@@ -38,7 +38,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-eq_reference = $(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+eq_reference = $(SYNTH_EXE) ref --top $(DESIGN) $(foreach define,$(RTL_DEFINES),-D $(define)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	$(foreach port,$(2),--remove-port $(port)) --findings $(1).findings -o $(1) $(3)
 
 define eq_run
