@@ -1,7 +1,19 @@
 SHELL := /bin/bash
 
+# CONFIGURATION
+# One RTL serves two configurations: rdoq, the three-lane engine of release
+# 1.2, and rdoq4, its four-lane derivative. CONFIG names the configuration's
+# sign-off file, build folder and own make include (mk/config_CONFIG.mk, read
+# after the shared settings here); the flow reads flow/CONFIG.mk after
+# flow/config.mk. Both keep the top and cell name rdoq.
+CONFIG    ?= rdoq
 DESIGN    := rdoq
-BUILD_DIR ?= build/$(DESIGN)
+BUILD_DIR ?= build/$(CONFIG)
+DESIGN_JSON := design.json
+RTL_DEFINES :=
+VIEW_NAME := rdoq
+include mk/config_$(CONFIG).mk
+export RDOQ_CONFIG := $(CONFIG)
 RTL_FILES ?= rtl/rdoq_pkg.sv $(filter-out rtl/rdoq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC  ?= constraints/rdoq_func.sdc
 THREADS   ?= 4
@@ -33,12 +45,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 include tools/tools.mk
 
-FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+FLOORPLAN_HOOKS := flow/config.mk flow/$(CONFIG).mk flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
 	flow/pdn_pins.tcl $(wildcard flow/scan_swap.tcl) scripts/netlist_size.tcl
 PLACE_HOOKS     := flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
 SDC_SHIFT       ?= constraints/rdoq_shift.sdc
 REPORTS         := $(WORK_HOME)/reports
-PICTURE         := $(WORK_HOME)/rdoq.png
+PICTURE         := $(WORK_HOME)/$(VIEW_NAME).png
 LAYOUT_DEF       = $(lastword $(wildcard $(RESULTS)/3_place.def $(WORK_HOME)/final/$(DESIGN).def $(WORK_HOME)/release/$(DESIGN).def))
 
 # TARGETS
@@ -86,7 +98,7 @@ endef
 $(HASHES)/synth: FORCE
 	@test -n "$(filter %/$(DESIGN).sv,$(RTL_FILES))" || { echo "Error: no $(DESIGN).sv among the RTL files"; exit 1; }
 	$(call update_hash,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
-		"$(SYNTH_VERSION)" $(SYNTH_LIBS) "$(DONT_USE)")
+		"$(SYNTH_VERSION)" $(SYNTH_LIBS) "$(DONT_USE)" $(RTL_DEFINES))
 
 $(HASHES)/floorplan: $(NETLIST) FORCE
 	$(call update_hash,$(NETLIST) $(FLOORPLAN_HOOKS) tools/tools.mk,"$(PNR_VERSION)" "$(DONT_USE)")
@@ -248,7 +260,7 @@ $(WORK_HOME)/equiv.done: $(HASHES)/equiv $(WORK_HOME)/place.done
 
 # SIGN-OFF, EARLY
 early: $(WORK_HOME)/place.done
-	signoff run -j $(THREADS) signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run -j $(THREADS) signoff/$(CONFIG).toml --early $(RESULTS)/3_place.def
 
 # PICTURE
 picture: $(WORK_HOME)/place.done
@@ -258,7 +270,7 @@ picture: $(WORK_HOME)/place.done
 	@echo "Picture of $(notdir $(LAYOUT_DEF)) in $(PICTURE)"
 
 # The inner corner of the L, where the coefficient pins meet the notch edges
-NOTCH_PICTURE := $(WORK_HOME)/rdoq_notch.png
+NOTCH_PICTURE := $(WORK_HOME)/$(VIEW_NAME)_notch.png
 
 notch-picture: $(RELEASE_DONE)
 	CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(RELEASE_DEF) PICTURE=$(NOTCH_PICTURE) \
@@ -281,7 +293,7 @@ drc-windows: $(RELEASE_DONE)
 
 doc-picture:
 	@test -f $(PICTURE) || { echo "Error: no $(PICTURE); run make picture first"; exit 1; }
-	cp $(PICTURE) doc/rdoq_layout.png
+	cp $(PICTURE) doc/$(VIEW_NAME)_layout.png
 
 # CHECKS
 check_run = CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=flow/config.mk $(2) \
@@ -309,12 +321,25 @@ square-density: $(WORK_HOME)/place.done
 	CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(RESULTS)/3_place.def \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/square_density.tcl
 
+# Worst setup path of each class of the placed design (rate-bank read and
+# request, inside a lane, broadcast, comparator, reset bounds) at SS with
+# ideal clocks, into reports/place_classes.txt.
+place-classes: $(WORK_HOME)/place.done
+	@mkdir -p $(REPORTS)
+	SIGNOFF_MODE=1 CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(RESULTS)/3_place.def CHECK_LIBS="$(SYNTH_LIBS)" \
+		CHECK_SDC=$(SDC_FUNC) CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/place_classes.tcl > $(REPORTS)/place_classes.log 2>&1 || \
+		{ tail -5 $(REPORTS)/place_classes.log; exit 1; }
+	sed -n '/^class /,$$p' $(REPORTS)/place_classes.log | tee $(REPORTS)/place_classes.txt
+
+.PHONY: place-classes
+
 # The supply is the typical corner's, as sign-off judges the drop there.
 ir-estimate: $(WORK_HOME)/place.done
 	@mkdir -p $(REPORTS)
 	CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(RESULTS)/3_place.def CHECK_LIBS="$(SYNTH_LIBS)" \
 		SIGNOFF_MODE=1 CHECK_SDC=$(SDC_FUNC) CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_REPORTS=$(REPORTS) \
-		CHECK_LIMITS=signoff/$(DESIGN).limits.toml CHECK_VOLTS=0.7 \
+		CHECK_LIMITS=signoff/$(CONFIG).limits.toml CHECK_VOLTS=0.7 \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/ir_estimate.tcl 2>&1 | tee $(REPORTS)/ir_estimate.log | \
 		grep -E "^(Net|Worstcase IR drop|Percentage drop)"; test $${PIPESTATUS[0]} -eq 0
 
@@ -323,13 +348,13 @@ ir-estimate: $(WORK_HOME)/place.done
 # check of the bench may see an unknown output after reset.
 BENCH_FILES := $(WORK_HOME)/bench/files.f
 
-$(BENCH_FILES): design.json scripts/bench_files.py
+$(BENCH_FILES): $(DESIGN_JSON) scripts/bench_files.py
 	@mkdir -p $(dir $@)
-	python3 scripts/bench_files.py files design.json > $@
+	python3 scripts/bench_files.py files $(DESIGN_JSON) > $@
 
 four-state: $(BENCH_FILES)
 	@mkdir -p $(WORK_HOME)/bench
-	@python3 scripts/bench_files.py runs design.json | { status=0; while read seed args; do \
+	@python3 scripts/bench_files.py runs $(DESIGN_JSON) | { status=0; while read seed args; do \
 		name=$$(echo $$args | tr -c 'a-z0-9_\n' '_'); \
 		if $(call sim_run,$(BENCH_FILES),rdoq_tb,$$seed,$$args +period_ns=1) > $(WORK_HOME)/bench/$$name.log 2>&1 \
 			&& [ "$$(grep -v '^- ' $(WORK_HOME)/bench/$$name.log | tail -1)" = "BENCH PASS" ]; then \
@@ -338,10 +363,10 @@ four-state: $(BENCH_FILES)
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout through placement run side by side.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function-$(CONFIG)
 
 ci-layout: place equiv early check-floorplan check-floorplan-selftest four-state gate-bench gate-bench-selftest \
 	clock-gate-bench clock-gate-bench-selftest
@@ -368,7 +393,7 @@ gate_bench_run = $(call sim_run,$(1),rdoq_gate_tb,$(2),$(3) +period_ns=1) > $(4)
 	[ "$$(grep -v '^- ' $(4) | tail -1)" = "BENCH PASS" ]
 
 gate-bench: $(GATE_BENCH_FILES)
-	@python3 scripts/bench_files.py runs design.json | { status=0; while read seed args; do \
+	@python3 scripts/bench_files.py runs $(DESIGN_JSON) | { status=0; while read seed args; do \
 		name=$$(echo $$args | tr -c 'a-z0-9_\n' '_'); \
 		if $(call gate_bench_run,$(GATE_BENCH_FILES),$$seed,$$args,$(GATE_BENCH)/$$name.log); then \
 			echo "PASS gate-bench $$args"; else echo "FAIL gate-bench $$args ($(GATE_BENCH)/$$name.log)"; status=1; fi; \
@@ -400,7 +425,7 @@ gate-bench-selftest: $(GATE_BENCH_FILES)
 # flat timing, and the path classes. Every part runs, and the target fails if
 # any of them fails.
 CHAIN_REPORT := $(WORK_HOME)/reports/asap7/$(DESIGN)/base/scan_chains.tsv
-SIGNOFF_OUT  := build/signoff/$(DESIGN)
+SIGNOFF_OUT  := build/signoff/$(CONFIG)
 # Extra options of the sign-off command, such as --record to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -486,13 +511,23 @@ include mk/paths.mk
 include mk/correlation.mk
 include mk/power.mk
 include mk/clock_gates.mk
+include mk/stalls.mk
 
 handoff: handoff-timing
 
 VIEWS := $(ABSTRACT) $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_LIB,$(corner))) $(HANDOFF)/macro_clock.txt
 
+# The released configuration keeps the names of release 1.2; any other takes
+# its own (views/rdoq4.lef, views/rdoq4_SS_max.lib, views/rdoq4_macro_clock.txt),
+# so that it never writes over them.
+ifeq ($(VIEW_NAME),rdoq)
+view_file = $(1)
+else
+view_file = $(patsubst macro_clock.txt,$(VIEW_NAME)_macro_clock.txt,$(patsubst rdoq%,$(VIEW_NAME)%,$(1)))
+endif
+
 views: handoff
 	@mkdir -p views
-	cp $(VIEWS) views/
+	$(foreach view,$(VIEWS),cp $(view) views/$(call view_file,$(notdir $(view)));)
 
 .PHONY: views

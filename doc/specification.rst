@@ -281,7 +281,8 @@ grants one access a cycle: ring access, then the step read, then the lanes in
 round robin, and a lane whose bank is taken tries the partner. Two lanes of
 one copy thus never stall each other. A lane stalls only when a ring access or
 the step read takes one of its two banks in the same cycle as the other lane
-takes the second.
+takes the second, or when a ring write of the rate table takes both banks of
+the pair, as every such write does to keep the copies equal.
 
 Schedule
 --------

@@ -24,7 +24,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The die side follows from the netlist's area (die.mk is written beside the results).
+# The die side follows from the netlist's area (die.mk is written beside the
+# results) until a configuration's own settings fix it at the outline's freeze.
 include $(WORK_HOME)/die.mk
 export DIE_AREA  = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA = $(DIE_AREA)
@@ -83,3 +84,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(hooks)global_route.tcl
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(hooks)final_report.tcl
 export SKIP_REPORT_METRICS  = 1
+
+# CONFIGURATION
+# Settings fitted on one configuration stand in its own file, read last.
+RDOQ_CONFIG ?= rdoq
+include $(hooks)$(RDOQ_CONFIG).mk

@@ -23,7 +23,7 @@ clock_gate_bench_run = $(call sim_run,$(1),rdoq_clock_gate_tb,$(2),$(3) +period_
 	[ "$$(grep -v -e '^- ' -e '^clock gates: found per row' $(4) | tail -1)" = "BENCH PASS" ]
 
 clock-gate-bench: $(CLOCK_GATE_BENCH_FILES)
-	@python3 scripts/bench_files.py runs design.json | { status=0; while read seed args; do \
+	@python3 scripts/bench_files.py runs $(DESIGN_JSON) | { status=0; while read seed args; do \
 		name=$$(echo $$args | tr -c 'a-z0-9_\n' '_'); log=$(CLOCK_GATE_BENCH)/$$name.log; start=$$(date +%s); \
 		if $(call clock_gate_bench_run,$(CLOCK_GATE_BENCH_FILES),$$seed,$$args,$$log); then \
 			echo "PASS clock-gate-bench $$args ($$(( $$(date +%s) - start )) s)"; \

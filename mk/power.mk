@@ -5,21 +5,33 @@
 #   power-report-selftest  the breakdown must refuse a power table that no longer adds up and an
 #                          activity line it cannot read, and a corner session an activity file
 #                          with a tenth of its names matching nothing
+#   pipe-window            the workload run in the simulator with a monitor of the top's ports, and from
+#                          its decision record times the sustained-rate window into $(PIPE_CONFIG)
+#   pipe-power             pipe-window, then sign-off's power and drop checks over that window into
+#                          $(PIPE_SIGNOFF), power-report on that run into $(PIPE_REPORTS)/power and a
+#                          summary beside the whole workload's run, $(PIPE_REPORTS)/summary.txt
 # Nothing is rebuilt, so the layout and its sign-off run (POWER_SIGNOFF_DIR) must exist.
+# POWER_SIGNOFF_DIR and POWER_REPORTS point power-report at another run and folder.
 POWER_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
 POWER_NETLIST     ?= $(RELEASE_NETLIST)
 POWER_DEF         ?= $(RELEASE_DEF)
-POWER_LIMITS      ?= signoff/$(DESIGN).limits.toml
+POWER_LIMITS      ?= signoff/$(CONFIG).limits.toml
 POWER_CORNERS     ?= SS TT
-POWER_REPORTS     := $(WORK_HOME)/reports/power
+POWER_REPORTS     ?= $(WORK_HOME)/reports/power
 POWER_SELFTEST    := $(WORK_HOME)/selftest/power
 POWER_INPUTS       = $(POWER_NETLIST) $(POWER_DEF) $(POWER_LIMITS) $(POWER_SIGNOFF_DIR)/report.json \
 	$(POWER_SIGNOFF_DIR)/power/instances.tsv $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
-	$(foreach corner,$(POWER_CORNERS),$(POWER_SIGNOFF_DIR)/parasitics/$(corner).spef)
+	$(foreach corner,$(POWER_CORNERS),$(call power_spef,$(corner)))
+
+# A sign-off run of --only power writes TT's parasitics alone. Sign-off
+# extracts one set for all corners (the kit has one rule file), so
+# POWER_SPEF_CORNER=TT lets that set serve SS as well.
+POWER_SPEF_CORNER ?=
+power_spef = $(abspath $(POWER_SIGNOFF_DIR))/parasitics/$(or $(POWER_SPEF_CORNER),$(1)).spef
 
 # Arguments: corner, activity file, output folder. One thread a session.
 power_session = POWER_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" POWER_DEF=$(abspath $(POWER_DEF)) \
-	POWER_LIBS="$(subst _SS_,_$(1)_,$(SYNTH_LIBS))" POWER_SPEF=$(abspath $(POWER_SIGNOFF_DIR))/parasitics/$(1).spef \
+	POWER_LIBS="$(subst _SS_,_$(1)_,$(SYNTH_LIBS))" POWER_SPEF=$(call power_spef,$(1)) \
 	POWER_SDC=$(abspath $(SDC_FUNC)) POWER_ACTIVITY=$(2) POWER_CORNER=$(1) POWER_OUT=$(3)/power_$(1).txt \
 	SIGNOFF_MODE=1 $(OPENROAD) -exit -no_init -threads 1 scripts/power_corner.tcl > $(3)/power_$(1).log 2>&1
 
@@ -72,3 +84,38 @@ power-report-selftest:
 	@echo "PASS: the power session refused the unmatched activity"
 
 .PHONY: power-report power-report-selftest
+
+# PIPE POWER
+# Sign-off's workload idles the core most of the time, and a pipe budgets for
+# back-to-back blocks. The study configuration includes the configuration's
+# own and adds only a [power] window, so its signed-off power stays as it is.
+PIPE_CONFIG  := signoff/$(CONFIG)_pipe.toml
+PIPE_SIGNOFF := build/signoff/pipe_$(CONFIG)
+PIPE_REPORTS := $(WORK_HOME)/reports/power_pipe
+PIPE_WINDOW  := $(PIPE_REPORTS)/window
+PIPE_JOBS    ?= 2
+
+pipe-window:
+	@mkdir -p $(PIPE_WINDOW)
+	{ python3 scripts/bench_files.py files $(DESIGN_JSON); echo $(abspath tb/rdoq_pipe_window_tb.sv); } > $(PIPE_WINDOW)/files.f
+	@set -- $$(python3 scripts/bench_files.py runs $(DESIGN_JSON) | grep -m 1 -- '+test=workload '); \
+		test -n "$$1" || { echo "FAIL pipe-window: $(DESIGN_JSON) has no workload run"; exit 1; }; \
+		seed=$$1; shift; \
+		$(call sim_run,$(PIPE_WINDOW)/files.f,rdoq_pipe_window_tb,$$seed,$$* +period_ns=1) > $(PIPE_WINDOW)/workload.log 2>&1 || \
+		{ tail -n 5 $(PIPE_WINDOW)/workload.log; echo "FAIL pipe-window: the workload run failed ($(PIPE_WINDOW)/workload.log)"; exit 1; }
+	python3 scripts/pipe_window.py window $(PIPE_WINDOW)/workload.log --design $(DESIGN_JSON) \
+		--configuration signoff/$(CONFIG).toml > $(PIPE_CONFIG).new
+	mv $(PIPE_CONFIG).new $(PIPE_CONFIG)
+	signoff validate $(PIPE_CONFIG)
+	@grep -A 3 '^\[power\]' $(PIPE_CONFIG)
+
+pipe-power: pipe-window
+	signoff run $(PIPE_CONFIG) --only power,ir -j $(PIPE_JOBS) --out $(PIPE_SIGNOFF) > $(PIPE_REPORTS)/signoff.log 2>&1 || \
+		{ tail -n 20 $(PIPE_REPORTS)/signoff.log; echo "FAIL pipe-power: the sign-off run failed"; exit 1; }
+	$(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=$(PIPE_SIGNOFF) POWER_REPORTS=$(PIPE_REPORTS)/power \
+		POWER_SPEF_CORNER=TT
+	python3 scripts/pipe_window.py summary --configuration $(PIPE_CONFIG) --signoff $(PIPE_SIGNOFF) \
+		--whole $(SIGNOFF_OUT) --reports $(PIPE_REPORTS)/power --limits $(POWER_LIMITS) > $(PIPE_REPORTS)/summary.txt
+	@cat $(PIPE_REPORTS)/summary.txt
+
+.PHONY: pipe-window pipe-power

@@ -2,8 +2,15 @@
 package rdoq_pkg;
 
   // SIZES
+  // The lane count is the configuration: RDOQ_LANES, where the build defines
+  // it, else the three lanes of the released engine. Each lane adds sixteen
+  // scan chains, so that a core chain stays under 300 flops.
+`ifdef RDOQ_LANES
+  localparam int LANES = `RDOQ_LANES;
+`else
   localparam int LANES = 3;
-  localparam int SCAN_CHAINS = 64;
+`endif
+  localparam int SCAN_CHAINS = 16 * (LANES + 1);
   localparam int LANES_A = (LANES + 1) / 2;  // lanes on rate copy A
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 

@@ -10,9 +10,6 @@ synth = "$build/synth/rdoq.v"
 def = "$build/final/rdoq.def"
 gds = "$build/final/rdoq.gds"
 
-# ECO
-# The released layout is the routed one with the coefficient pins extended to
-# the notch edges, a change of pin shapes alone.
 [[mode]]
 name = "func"
 sdc = ["constraints/rdoq_func.sdc"]
