@@ -269,7 +269,7 @@ proc put {path x y orient {toward up}} {
 # A lane's macros stack downward from y_top, each one two M4 pitches below
 # the last as placed (tracks included), as stacked banks do; top_gap keeps
 # the first one as far from a macro above it.
-proc put_lane {lane x align y_top {top_gap 0}} {
+proc put_lane {lane x align y_top {top_gap 0} {orient R0}} {
   set gap [expr {2 * [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]}]
   set y [expr {$y_top - $top_gap}]
   foreach part {u_transpose u_coefbuf u_scan} {
@@ -277,9 +277,9 @@ proc put_lane {lane x align y_top {top_gap 0}} {
     lassign [size_of $path] width height
     set y [expr {$y - $height}]
     if {$align == "right"} {
-      put $path [expr {$x - $width}] $y R0 down
+      put $path [expr {$x - $width}] $y $orient down
     } else {
-      put $path $x $y R0 down
+      put $path $x $y $orient down
     }
     set y [expr {[ord::dbu_to_microns [lindex [[macro $path] getLocation] 1]] - $gap}]
   }
@@ -311,9 +311,67 @@ put_lane [lindex $lanes_a 0] $half right [expr {$half + 2 * $bank_height}]
 # South leg: in the corner of the east edge and the notch's south edge.
 put_lane [lindex $lanes_b end] $side right $half
 
+# SQUARE BUDGETS
+# Each lane's logic is estimated from the cell area by its share of the
+# registers. The corner square takes the shared logic and the lanes placed
+# there, each leg its own lane, over the room that their macros leave.
+set registers [dict create]
+set all_registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  incr all_registers
+  if {[regexp {^gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    dict incr registers $lane
+  }
+}
+proc lane_area {lane} {
+  expr {$::cell_area * [dict get $::registers $lane] / $::all_registers}
+}
+proc macro_area_of {lanes} {
+  set area 0.0
+  foreach lane $lanes {
+    foreach part {u_transpose u_coefbuf u_scan} {
+      lassign [size_of gen_lane\[$lane\].u_lane.$part.u_macro] width height
+      set area [expr {$area + $width * $height}]
+    }
+  }
+  return $area
+}
+set square [expr {$half * $half}]
+set band_area [expr {4 * $bank_width * $bank_height}]
+set corner_lanes [concat [lrange $lanes_a 1 end] [lrange $lanes_b 0 end-1]]
+set shared [expr {$cell_area - [tcl::mathop::+ {*}[lmap lane $lanes {lane_area $lane}]]}]
+set west_room [expr {$square - $band_area - [macro_area_of [lindex $lanes_a 0]]}]
+set south_room [expr {$square - $band_area - [macro_area_of [lindex $lanes_b end]]}]
+set corner_room [expr {$square - [macro_area_of $corner_lanes]}]
+set west_load [expr {[lane_area [lindex $lanes_a 0]] / $west_room}]
+set south_load [expr {[lane_area [lindex $lanes_b end]] / $south_room}]
+set corner_load [expr {($shared + [tcl::mathop::+ 0.0 {*}[lmap lane $corner_lanes {lane_area $lane}]]) / $corner_room}]
+puts [format "Macros: square budgets west leg %.2f, corner %.2f, south leg %.2f (lanes %s in the corner)" \
+  $west_load $corner_load $south_load $corner_lanes]
+
 # Corner square: a lane of copy A hangs from band A's second column, pins
 # toward the channel's mouth, and one of copy B leans on band B's first column.
-if {[llength $lanes_a] == 2} {
+# Where the corner would carry a quarter more than the legs, the lane of copy
+# A straddles the boundary with the west leg instead: its stack stands east
+# of band A, centred on the boundary, pins east toward the open leg, a
+# halo and 2 um clear of the band's own halo.
+set straddle [expr {[llength $lanes_a] == 2 && $corner_load > 1.25 * max($west_load, $south_load)}]
+if {$straddle} {
+  set lane [lindex $lanes_a 1]
+  set stack 0.0
+  foreach part {u_transpose u_coefbuf u_scan} {
+    lassign [size_of gen_lane\[$lane\].u_lane.$part.u_macro] width height
+    set stack [expr {$stack + $height}]
+  }
+  put_lane $lane [expr {$band_a_x1 + $bank_width + 2 * $halo + 2.0}] left [expr {$half + floor($stack / 2)}] 0 MY
+  set moved [expr {[lane_area $lane] / 2}]
+  puts [format "Macros: lane %d straddles the west leg, budgets west leg %.2f, corner %.2f" $lane \
+    [expr {([lane_area [lindex $lanes_a 0]] + $moved) / ($west_room - [macro_area_of $lane] / 2)}] \
+    [expr {$corner_load * $corner_room / ($corner_room + [macro_area_of $lane] / 2) - $moved / ($corner_room + [macro_area_of $lane] / 2)}]]
+} elseif {[llength $lanes_a] == 2} {
   put_lane [lindex $lanes_a 1] $band_a_x1 left $half $bank_gap
 }
 if {[llength $lanes_b] == 2} {
