@@ -77,6 +77,9 @@ print-tools:
 # edges over the adjusted capacity even where laypnr accepts them because
 # free tracks remain (GRT-9010).
 grt_overflow = awk '/GRT-0096/ {report = 1} report && /^Total/ {print $$NF; exit}' $(1)
+# True when the first route ends with its overflow over the adjusted
+# capacity alone, every such gcell edge with free tracks left (GRT-9010).
+grt_free_tracks = awk '/GRT-0096/ {exit} /GRT-9010/ && /all have free tracks/ {found = 1} END {exit !found}' $(1)
 
 # PIN-ACCESS TRIAL
 # The trial's script ends with laypnr's own wiring check, which counts opens
