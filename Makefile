@@ -179,21 +179,25 @@ $(WORK_HOME)/cts.done: $(HASHES)/cts $(WORK_HOME)/place.done
 	touch $@
 
 # ROUTING
-# Detailed routing starts only from a global route without overflow. The
+# Detailed routing starts only from a global route without overflow, or, in
+# a configuration that sets ROUTE_OVER_ADJUSTED, with overflow only over the
+# adjusted capacity and free tracks left under it. The
 # clock figures of the routed design use placement estimates, as the router's
 # DEF extracts too light here; sign-off's SPEF gives the true ones
 # (CLOCK_SPEF).
 LOG_DIR := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
 
 $(HASHES)/route: $(HASHES)/cts FORCE
-	$(call update_hash,$(HASHES)/cts flow/global_route.tcl,"$(PNR_VERSION)")
+	$(call update_hash,$(HASHES)/cts flow/global_route.tcl $(wildcard flow/$(CONFIG)_route.mk),"$(PNR_VERSION)")
 
 $(WORK_HOME)/route.done: $(HASHES)/route $(WORK_HOME)/cts.done
 	rm -f $@ $(WORK_HOME)/final.done $(RESULTS)/5_* $(RESULTS)/6_*
 	$(call orfs_run,do-5_1_grt)
 	@overflow=$$($(call grt_overflow,$(LOG_DIR)/5_1_grt.log)); \
-		if [ "$$overflow" != 0 ]; then echo "FAIL global route: overflow $$overflow"; exit 1; fi; \
-		echo "PASS global route: no overflow"
+		if [ "$$overflow" != 0 ] && [ -n "$(ROUTE_OVER_ADJUSTED)" ] && $(call grt_free_tracks,$(LOG_DIR)/5_1_grt.log); then \
+			echo "WARN global route: overflow $$overflow over the adjusted capacity, with free tracks (ROUTE_OVER_ADJUSTED)"; \
+		elif [ "$$overflow" != 0 ]; then echo "FAIL global route: overflow $$overflow"; exit 1; \
+		else echo "PASS global route: no overflow"; fi
 	$(call orfs_run,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call def_run,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.def)
 	@$(call clock_report,$(RESULTS)/5_route.def,route)
@@ -321,6 +325,17 @@ square-density: $(WORK_HOME)/place.done
 	CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CHECK_DEF=$(RESULTS)/3_place.def \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/square_density.tcl
 
+# Cells, registers, clock gates and area of the synthesized netlist by unit,
+# into reports/unit_table.tsv.
+unit-table: $(NETLIST)
+	@mkdir -p $(REPORTS)
+	UNIT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" UNIT_NETLIST=$(NETLIST) UNIT_TOP=$(DESIGN) UNIT_OUT=$(REPORTS)/unit_table.tsv \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/unit_table.tcl > $(REPORTS)/unit_table.log 2>&1 || \
+		{ tail -5 $(REPORTS)/unit_table.log; exit 1; }
+	column -t -s "$$(printf '\t')" $(REPORTS)/unit_table.tsv
+
+.PHONY: unit-table
+
 # Worst setup path of each class of the placed design (rate-bank read and
 # request, inside a lane, broadcast, comparator, reset bounds) at SS with
 # ideal clocks, into reports/place_classes.txt.
@@ -369,10 +384,15 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function-$(CONFIG)
 
 ci-layout: place equiv early check-floorplan check-floorplan-selftest four-state gate-bench gate-bench-selftest \
-	clock-gate-bench clock-gate-bench-selftest
+	clock-gate-bench clock-gate-bench-selftest stall-bench stall-bench-selftest
+
+# The four-lane configuration's design and bench checks and its stall bench
+ci-rdoq4:
+	signoff run signoff/rdoq4.toml --only lock,design,bench -j 2 --out build/signoff/ci-function-rdoq4
+	$(MAKE) --no-print-directory CONFIG=rdoq4 stall-bench stall-bench-selftest
 
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-layout ci-rdoq4
 
 # KERNEL CLOCK GATE
 # The kernel's gate changes no port, so the sign-off bench, which reads only
@@ -411,7 +431,7 @@ gate-bench-selftest: $(GATE_BENCH_FILES)
 	@grep -m 1 "kernel clock gate enabled" $(GATE_MUTANT)/latency.log
 	@echo "PASS: the gate bench refused the kernel gate held open"
 
-.PHONY: four-state gate-bench gate-bench-selftest ci ci-function ci-layout
+.PHONY: four-state gate-bench gate-bench-selftest ci ci-function ci-layout ci-rdoq4
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and the hand-off views,

@@ -89,3 +89,4 @@ export SKIP_REPORT_METRICS  = 1
 # Settings fitted on one configuration stand in its own file, read last.
 RDOQ_CONFIG ?= rdoq
 include $(hooks)$(RDOQ_CONFIG).mk
+-include $(hooks)$(RDOQ_CONFIG)_route.mk
