@@ -12,31 +12,3 @@ source $::env(WIRE_RC_TCL)
 # it keeps no reserve, and M7 a tenth.
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
-
-
-# RESET BOUNDS
-# rst_n gates the valid outputs directly, so the wires from its pin through
-# the buffers to those gates set the reset bounds, which count from the
-# clock's mean arrival. Where a configuration asks for it (RESET_BOUND_NDR in
-# flow/CONFIG_route.mk), they take double width and spacing, for less
-# resistance on the way across the L.
-if {[info exists ::env(RESET_BOUND_NDR)] && $::env(RESET_BOUND_NDR)} {
-  create_ndr -name reset_bound -width {M4:M7 *2} -spacing {M4:M7 *2}
-  set nets [list [[[ord::get_db_block] findBTerm rst_n] getNet]]
-  set ruled 0
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    assign_ndr -ndr reset_bound -net [$net getName]
-    incr ruled
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          lappend nets $next
-        }
-      }
-    }
-  }
-  puts "global_route: $ruled nets from rst_n at double width and spacing"
-}
