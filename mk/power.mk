@@ -10,6 +10,8 @@
 #   pipe-power             pipe-window, then sign-off's power and drop checks over that window into
 #                          $(PIPE_SIGNOFF), power-report on that run into $(PIPE_REPORTS)/power and a
 #                          summary beside the whole workload's run, $(PIPE_REPORTS)/summary.txt
+#   pipe-window-selftest   the window must refuse the monitored log with its last record a cycle late,
+#                          and with the bench's verdict cut off
 # Nothing is rebuilt, so the layout and its sign-off run (POWER_SIGNOFF_DIR) must exist.
 # POWER_SIGNOFF_DIR and POWER_REPORTS point power-report at another run and folder.
 POWER_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
@@ -89,11 +91,12 @@ power-report-selftest:
 # Sign-off's workload idles the core most of the time, and a pipe budgets for
 # back-to-back blocks. The study configuration includes the configuration's
 # own and adds only a [power] window, so its signed-off power stays as it is.
-PIPE_CONFIG  := signoff/$(CONFIG)_pipe.toml
-PIPE_SIGNOFF := build/signoff/pipe_$(CONFIG)
-PIPE_REPORTS := $(WORK_HOME)/reports/power_pipe
-PIPE_WINDOW  := $(PIPE_REPORTS)/window
-PIPE_JOBS    ?= 2
+PIPE_CONFIG   := signoff/$(CONFIG)_pipe.toml
+PIPE_SIGNOFF  := build/signoff/pipe_$(CONFIG)
+PIPE_REPORTS  := $(WORK_HOME)/reports/power_pipe
+PIPE_WINDOW   := $(PIPE_REPORTS)/window
+PIPE_SELFTEST := $(PIPE_REPORTS)/selftest
+PIPE_JOBS     ?= 2
 
 pipe-window:
 	@mkdir -p $(PIPE_WINDOW)
@@ -115,7 +118,26 @@ pipe-power: pipe-window
 	$(MAKE) --no-print-directory power-report POWER_SIGNOFF_DIR=$(PIPE_SIGNOFF) POWER_REPORTS=$(PIPE_REPORTS)/power \
 		POWER_SPEF_CORNER=TT
 	python3 scripts/pipe_window.py summary --configuration $(PIPE_CONFIG) --signoff $(PIPE_SIGNOFF) \
-		--whole $(SIGNOFF_OUT) --reports $(PIPE_REPORTS)/power --limits $(POWER_LIMITS) > $(PIPE_REPORTS)/summary.txt
+		--whole $(SIGNOFF_OUT) --whole-reports $(POWER_REPORTS) --reports $(PIPE_REPORTS)/power \
+		--limits $(POWER_LIMITS) > $(PIPE_REPORTS)/summary.txt
 	@cat $(PIPE_REPORTS)/summary.txt
 
-.PHONY: pipe-window pipe-power
+# Run after pipe-window, whose log it spoils.
+pipe-window-selftest:
+	@test -f $(PIPE_WINDOW)/workload.log || { echo "FAIL pipe-window-selftest: no $(PIPE_WINDOW)/workload.log"; exit 1; }
+	@mkdir -p $(PIPE_SELFTEST)
+	awk '/^window: record/ {last = NR} {line[NR] = $$0} END {for (n = 1; n <= NR; n++) { \
+		if (n == last) {split(line[n], word, " "); sub(word[5], sprintf("%.3f", word[5] + 1), line[n])} print line[n]}}' \
+		$(PIPE_WINDOW)/workload.log > $(PIPE_SELFTEST)/late.log
+	grep -v '^BENCH PASS$$' $(PIPE_WINDOW)/workload.log > $(PIPE_SELFTEST)/verdict.log
+	@for case in late verdict; do \
+		if python3 scripts/pipe_window.py window $(PIPE_SELFTEST)/$$case.log --design $(DESIGN_JSON) \
+			--configuration signoff/$(CONFIG).toml > $(PIPE_SELFTEST)/$$case.out 2>&1; then \
+			echo "FAIL: the window passed the spoiled log $$case"; exit 1; fi; done
+	@grep -q "^FAIL pipe_window: [0-9]* cycles for [0-9]* blocks is not the bench's" $(PIPE_SELFTEST)/late.out && \
+		grep -q "^FAIL pipe_window: .* the bench did not end with BENCH PASS" $(PIPE_SELFTEST)/verdict.out || \
+		{ cat $(PIPE_SELFTEST)/late.out $(PIPE_SELFTEST)/verdict.out; echo "FAIL: the window failed for another reason"; exit 1; }
+	@cat $(PIPE_SELFTEST)/late.out $(PIPE_SELFTEST)/verdict.out
+	@echo "PASS: the window refused both spoiled logs"
+
+.PHONY: pipe-window pipe-power pipe-window-selftest
