@@ -452,7 +452,8 @@ def main():
     out = ["Power by class, unit and clock gate", "===================================", "",
            f"Written by scripts/power_breakdown.py from the sign-off run in {args.signoff} (report.json, "
            f"power/instances.tsv at TT, activity/activity.tcl) and the netlist {args.netlist}. The activity "
-           f"is the sign-off workload's, in which clk makes {clk_rate:.6g} transitions a second and ring_clk "
+           f"is the one that sign-off's power check read (the whole workload run, or the window that the "
+           f"configuration gives), in which clk makes {clk_rate:.6g} transitions a second and ring_clk "
            f"{rate(activity, 'ring_clk')[0]:.6g}. Figures in mW.", ""]
 
     out += ["Sums against sign-off", "---------------------", "",
@@ -599,7 +600,7 @@ def main():
         rows_e.append([UNIT_TITLES[key], f"``{signal}``", meaning, str(len(found)),
                        f"{100 * sum(shares) / len(shares):.2f}", f"{100 * min(shares):.2f} to {100 * max(shares):.2f}"])
     out += ["Share of cycles at work", "-----------------------", "",
-            "The static probability of one valid, busy or enable signal a unit, over the whole workload. "
+            "The static probability of one valid, busy or enable signal a unit, over the activity's run or window. "
             "Registers are read at their QN pins (set for 1 - P(QN)), and each was checked to invert its D "
             "pin's probability; macro enables are read at their pins.", ""]
     out += table(["Unit", "Signal", "Set when", "Instances", "Mean %", "Range %"], rows_e)
