@@ -21,7 +21,10 @@ CLASSES = [
     ("flop_macro", "Flop to macro"),
     ("macro_flop", "Macro to flop or macro"),
     ("scan_links", "Scan chain links (SI pins)"),
+    ("reset_bounds", "Reset bounds, rst_n to the valid outputs"),
 ]
+# Classes with no hold relation, timed at SS alone
+SETUP_ONLY = {"reset_bounds"}
 CORNERS = {"SS": "max", "FF": "min"}
 OUTPUTS = [
     ("decision", "Decision outputs"),
@@ -274,6 +277,9 @@ def main():
     for corner in CORNERS:
         rows = []
         for key, title in CLASSES:
+            if key in SETUP_ONLY and CORNERS[corner] == "min":
+                rows.append([title, "no hold relation", "", "", "", "``rst_n``", ""])
+                continue
             path, text = worst(args.results, corner, key)
             numbers = figures(path)
             theirs = signoff[corner][0].get(numbers["pin"])
@@ -391,6 +397,8 @@ def main():
     out += ["Worst path of each class", "------------------------", ""]
     for key, title in CLASSES:
         for corner in CORNERS:
+            if (key, corner) not in found:
+                continue
             path, text = found[key, corner]
             theirs = matching(signoff_reports[corner], path)
             source = "sign-off's report, ns" if theirs else "this run, ps"

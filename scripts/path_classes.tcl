@@ -107,6 +107,13 @@ set classes [list \
   macro_flop [list [list $macros {}]] \
   scan_links [list [list {} $scan_pins]]]
 
+# rst_n gates the valid outputs and has no hold relation, so its bounds are a
+# setup class alone.
+if {$side eq "max"} {
+  dict set classes reset_bounds [list [list [get_ports rst_n] \
+    [get_ports {dec_valid lvl_valid res_ready coef_valid}]]]
+}
+
 # WORST PATHS
 # Every query writes its worst path of each path group twice, with input pins
 # for the figures and without them for the excerpts; the formatter picks the

@@ -74,3 +74,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# HAND-OFF VIEWS
+# The macro clock-arrival table, written by make handoff-macro-clock
+# CONFIG=rdoq4 from the final layout and copied under rdoq4's own name.
+[[rebuilt]]
+committed = "views/rdoq4_macro_clock.txt"
+built = "$build/handoff/macro_clock.txt"
