@@ -81,3 +81,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[rebuilt]]
 committed = "views/rdoq4_macro_clock.txt"
 built = "$build/handoff/macro_clock.txt"
+
+# EXTRA BENCH
+# The kernel's clock gate changes no port, so a gate held open while the
+# engine is idle shows only in the gate bench's checker (make gate-bench).
+[[extra_bench]]
+top = "rdoq_gate_tb"
+files = ["model/rdoq_model_pkg.sv", "tb/rdoq_tb_pkg.sv", "tb/macros/fakeregfile_64x64.v",
+  "tb/macros/fakeram7_64x28.v", "tb/rdoq_ring_host.sv", "tb/rdoq_tb.sv", "tb/rdoq_gate_tb.sv"]
+plusargs = ["+test=latency +seed=2"]
