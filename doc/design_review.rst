@@ -308,3 +308,57 @@ at TT on sign-off's workload.
      - The notes give the block's power at TT and at SS 100 C, total and
        leakage.
      - ``make power-report`` (``scripts/power_corner.tcl``)
+   * - D1
+     - With the chain count fixed at 64, four lanes put about 308 flops on
+       a core chain, and the stitch stops at its limit of 300.
+     - high
+     - The package derives the chain count from the lane count, 16 chains
+       a lane and 16 for the shared logic: 64 at three lanes, 80 at four.
+     - rdoq4's stitch (``scan_chains.tsv`` of ``make final CONFIG=rdoq4``);
+       ``make scan-shift CONFIG=rdoq4`` on its final netlist
+   * - D2
+     - A netlist that is only equivalent can move the die side computed from
+       it, shared margins fitted on rdoq4 would rebuild rdoq, and the
+       record's 2% tolerance is wider than rdoq's slacks.
+     - high
+     - One RTL with a define for the lane count, settings fitted on rdoq4 in
+       its own files (``flow/rdoq4.mk``, ``flow/rdoq4_route.mk``,
+       ``mk/config_rdoq4.mk``), each configuration's die side fixed in its
+       own file, and rdoq4's views under their own names.
+     - ``make final`` of rdoq from scratch in a separate folder: netlist and
+       final DEF hashes equal to release 1.2's, and sign-off's ``rebuilt``
+       on the views built from it (``runs/rdoq4_trial_synthesis.rst``)
+   * - D3
+     - Insertion is budgeted but the mean arrival is not, and the
+       reset-to-valid bounds lose slack one for one with it.
+     - high
+     - The tree's levels and wire are estimated from the sink count and the
+       pin-to-corner distance beside release 1.2's tree; the reset bounds
+       are a class of ``make place-classes`` and of ``make path-classes``;
+       rdoq4's placement times rst_n from the expected mean arrival of
+       300 ps (``RESET_BOUND_ARRIVAL_PS``). A double-width rule on the rst_n
+       nets was tried and taken out.
+     - the estimate against the tree and the path classes in
+       ``runs/rdoq4_first_full_pass.rst`` (insertion 317.8 ps, mean
+       279.8 ps, reset bounds +6.7 ps at SS)
+   * - D4
+     - Lanes 1 and 2 together in the corner square load it to about 0.75
+       against about 0.49 in the legs, and the placer pulls them from their
+       banks.
+     - medium
+     - The macro step budgets each square before placing, and lane 1
+       straddles the corner's boundary with the west leg when the corner
+       would carry over a quarter more than the legs.
+     - the macro step's budget lines, ``make square-density`` and
+       ``make place-classes`` on rdoq4's placements (densities 0.49, 0.53,
+       0.49)
+   * - D5
+     - The locked bench prints no stall counts and sign-off's bench may not
+       look inside the design.
+     - medium
+     - A bench of its own binds a checker into both crossbar copies, counts
+       each lane's stalls by bank and cause, and fails on a stall behind the
+       other lane of a copy.
+     - ``make stall-bench`` and ``make stall-bench-selftest`` in both
+       configurations
+

@@ -11,6 +11,24 @@ another run is named. Release 1.2 is a new layout of the same function,
 outline, pins and macro placement as release 1.1, with clock gates on every
 macro clock and on twelve register groups, and with less power.
 
+Four-lane derivative
+--------------------
+
+rdoq4 is the same RTL built with four lanes and 20 macros in an L of its
+own, the 255.96 um bounding square less its north-east quarter. It has had
+its first full pass and is not signed off (``runs/rdoq4_first_full_pass.rst``),
+so it has no hand-off views yet, and the rest of these notes are release
+1.2's unless rdoq4 is named. Its ports are release 1.2's with two
+differences: ``res_tx_type`` is 16 bits, four for each lane, and
+``scan_in`` and ``scan_out`` are 80 bits.
+
+Both configurations keep the top module and cell name ``rdoq``, because one
+RTL module serves both, with only the lane count set apart. A chip therefore
+holds one of them: every pipe has one slot for the engine, both would be
+modules and cells of the same name in one netlist and one set of libraries,
+and the pipe's floorplan is drawn for one outline. The four-lane engine
+evaluates four candidate types a block in place of three at the same rate.
+
 Views
 -----
 
@@ -286,3 +304,62 @@ Static drop inside the block is 0.68% of VDD and 0.55% of VSS at TT, with
 the grid fed on every M9 strap, against a budget of 3% a rail. The pipe's
 grid must feed the M9 straps and keep its own drop within the remaining
 2.32% (VDD) and 2.45% (VSS) of the supply.
+
+Sign-off's workload leaves the core idle most of the time (48 blocks in
+24,168 cycles), so a pipe budgets with the figures at the sustained rate.
+We take them over the part of the same run in which the bench measures its
+rate, from the 9th decision record to the last: 39 back-to-back 8x8 blocks
+in 2,652 cycles at 68.0 cycles a block. ``make pipe-power`` runs sign-off's
+power and drop checks over that window (the study configurations
+``signoff/rdoq_pipe.toml`` and ``signoff/rdoq4_pipe.toml``) and our own
+sessions at TT and at SS, 0.63 V, 100 C. Figures in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rdoq, workload
+     - rdoq, window
+     - rdoq4, window
+   * - Window
+     - whole run
+     - 21,232.75 to 23,884.75 ns
+     - 21,236.75 to 23,888.75 ns
+   * - Total at TT
+     - 53.3
+     - 103.3
+     - 129.0
+   * - Macros at TT (locked figures and views)
+     - 45.5
+     - 72.2
+     - 87.7
+   * - Standard cells at TT
+     - 7.8
+     - 31.0
+     - 41.3
+   * - Leakage at TT
+     - 2.46
+     - 2.41
+     - 2.93
+   * - Total at SS 100 C
+     - 53.6
+     - 98.8
+     - 123.7
+   * - Leakage at SS 100 C
+     - 4.08
+     - 3.70
+     - 4.97
+   * - Static drop, VDD / VSS
+     - 0.68% / 0.55%
+     - 1.10% / 1.19%
+     - 1.14% / 1.08%
+
+The drop at the window's power is sign-off's own check run on that
+window's activity, not a scaled figure: the window's extra power lies in
+other places than the workload's, and scaling the workload's drop by the
+power ratio would give 1.31% and 1.07% for rdoq. At the sustained rate the
+pipe's grid must keep its own drop within 1.90% (VDD) and 1.81% (VSS) for
+rdoq, and 1.86% and 1.92% for rdoq4. The window is one seed of dense 8x8
+blocks with the ring idle, its activity comes from a zero-delay simulation,
+so glitches are left out, and the locked macro figures do not follow
+activity. rdoq4's figures are from its first pass.

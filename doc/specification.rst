@@ -530,7 +530,7 @@ Modes and scan
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift`` holds
 both at 1 and runs both clocks at 10 ns. Every flop is a scan flop (SDFHx1,
 with an inverting output), in separate chains for ``ring_clk`` (chain 0) and
-``clk`` (chains 1 to 63), at most 300 flops a chain, stitched by location after
+``clk`` (chains 1 to 63 with three lanes), at most 300 flops a chain, stitched by location after
 global placement. The reset synchronizers stay out of the chains, and no chain
 ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their
 test enable. ``scan_mode`` bypasses the reset synchronizers.
@@ -609,6 +609,43 @@ utilization of 54% the L's core needs (14,156.7 + 7,285.7) / 0.54 =
 
 The die's area, 53,416.5 um2, is the goal on ``die_area_um2`` that joins the
 limits with the freeze.
+
+Four-lane derivative
+~~~~~~~~~~~~~~~~~~~~
+
+rdoq4 is the same RTL with ``LANES = 4``, set by the define ``RDOQ_LANES``
+that its design file and its bench both carry. It keeps the top and cell
+name ``rdoq``, the clocks, modes, resets and port prefixes, and
+``res_tx_type`` grows to 16 bits. Its chains follow the lane count (chains 1
+to 79 for ``clk``), and its 20 macros take 7,841.6 um2 (8 x 702.2, 8 x 234.1,
+4 x 87.8).
+
+The four-lane netlist synthesizes to 135,860 cells with 18,503.7 um2 of cell
+area (``make synth CONFIG=rdoq4``), which is rdoq4's planned size. By the
+Size rule its L needs (18,503.9 + 7,841.7) / 0.54 = 48,788 um2, and the
+outline of its first full pass is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die, the bounding square
+     - 255.96 um x 255.96 um, 65,515.5 um2
+   * - L (the square without its north-east quarter of 127.98 um x 127.98 um)
+     - 49,136.6 um2
+   * - Starting utilization of the L
+     - 53.6%
+
+The floorplan is rdoq's with a second lane on each copy. Lane 3, the last
+lane of copy B, takes lane 2's place in the south leg, and lane 2 leans on
+band B's first column in the corner square. The macro step budgets each
+square before placing, each lane's logic taken from the cell area by its
+share of the registers. With lanes 1 and 2 both in the corner it would
+carry 0.73 against 0.34 in the legs, so lane 1 straddles the corner's
+boundary with the west leg instead: its macros stand east of band A,
+centred on that boundary, pins east. The budgets are then 0.52 in the west
+leg and 0.57 in the corner.
 
 Power
 -----

@@ -178,6 +178,50 @@ draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
      - 114,446
      - 16,300
      - ``release_1.2.rst``
+   * - rdoq4 trial synthesis
+     - ``ca3e7cf``, ``LANES = 4``
+     - synthesis
+     - -242 (before layout)
+     - not reported
+     - not reached
+     - not reached
+     - not reached
+     - 135,860
+     - 18,504
+     - ``rdoq4_trial_synthesis.rst``
+   * - rdoq4 placement, plan's arrangement
+     - ``ca3e7cf``
+     - placement
+     - -83.7
+     - -11,126
+     - not reached
+     - not reached
+     - not reached
+     - 135,860
+     - not reported
+     - ``rdoq4_first_full_pass.rst``
+   * - rdoq4 placement, lane 1 straddling
+     - ``50e4cb7``
+     - global route (1 edge over)
+     - -38.5 (placed), -8.4 (global route)
+     - -1,118 (placed)
+     - not reported
+     - 1
+     - not reached
+     - not reported
+     - not reported
+     - ``rdoq4_first_full_pass.rst``
+   * - rdoq4 first full pass
+     - ``fa8c01a``
+     - GDS, whole sign-off
+     - +6.7 (SS)
+     - 0
+     - +10.0 (FF)
+     - 1 (free tracks)
+     - 0 (136 windows)
+     - 150,387
+     - 21,307
+     - ``rdoq4_first_full_pass.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

@@ -150,7 +150,10 @@ Unchanged release
 -----------------
 
 The define is the only difference between the configurations. With it
-absent, ``make final`` from scratch in a separate build folder on
-``50e4cb7`` gave a netlist of sha256 ``486bb76c...`` and a final DEF of
-sha256 ``1906869b...``, both equal to release 1.2's, so the release's
-cells and connections are untouched (review finding D2).
+absent, ``make final`` from scratch in a separate build folder on the
+files of ``fa8c01a`` gave a netlist of sha256 ``486bb76c...`` and a final
+DEF of sha256 ``1906869b...``, both equal to release 1.2's, so the
+release's cells and connections are untouched (review finding D2). The
+views that ``make handoff`` built from that folder equal the committed
+ones byte for byte, and ``signoff run signoff/rdoq.toml --only rebuilt -D
+build=FOLDER`` passed 8 of 8.

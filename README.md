@@ -2,7 +2,7 @@
 
 Darjeeling-RDOQ is the AV1 transform-type and trellis quantization engine of
 one encoder pipe. It takes 4x4 and 8x8 residual blocks, runs three candidate
-transform types side by side through the AV1 forward transform, a hard
+transform types (four in the derivative `rdoq4`) side by side through the AV1 forward transform, a hard
 quantizer and a two-state level trellis, and sends the cheapest candidate's
 levels to the entropy coder and its dequantized coefficients to
 reconstruction, with a 48-bit decision record. It is built in ASAP7 at 1.0 GHz
@@ -34,9 +34,45 @@ failing test. The clock gates came from the power report
 (`runs/power_baseline.rst`, commit `d761d2e`). The outline is the frozen
 231.12 um bounding square of the L (53,416.5 um2, the die-area goal).
 
+## Configurations
+
+One RTL builds two configurations, chosen by `CONFIG` on every make target
+(`tools/README.rst` names the tools behind each step):
+
+| Configuration | Lanes, macros | Outline | Sign-off | Status |
+|---|---|---|---|---|
+| `rdoq` (default) | 3, 17 | 231.12 um square less its north-east quarter | `signoff/rdoq.toml` | release 1.2, signed off at `e16a329` |
+| `rdoq4` | 4, 20 | 255.96 um square less its north-east quarter | `signoff/rdoq4.toml` | first full pass, not signed off |
+
+`rdoq` is still release 1.2, not only equivalent to it. Rebuilt from
+scratch in a separate folder on the files of `fa8c01a`, it gives release
+1.2's netlist (sha256 `486bb76c...`) and final DEF (`1906869b...`), and
+sign-off's `rebuilt` check passes on the views built from it, equal byte
+for byte to the committed ones. Settings fitted on `rdoq4` live in its own
+files (`mk/config_rdoq4.mk`, `flow/rdoq4.mk`), and its views take their own
+names.
+
+**rdoq4: first full pass** (layout of `fa8c01a`,
+`runs/rdoq4_first_full_pass.rst`). The four-lane netlist has 135,860 cells
+(`runs/rdoq4_trial_synthesis.rst`), under sign-off's ceiling of 150,000.
+The layout routed with an empty router marker report, and the whole
+sign-off run on it passed 28 checks and failed only `record`, which
+needs rdoq4's first rows in `runs/signoff.csv` (**SIGNOFF FAIL**). At SS setup is +6.7 ps (the reset bound
+from `rst_n` to `dec_valid`) and hold +19.4 ps, at FF hold +10.0 ps; the
+clock tree reaches 317.8 ps of insertion with 29.2 ps of skew over the
+flops and the 28 macro clock pins; static drop is 0.68% and 0.59%. The
+locked bench passes all twelve runs at four lanes, at 68 cycles a block
+and 108 cycles of latency. Open for its closure: one gcell edge over the
+adjusted capacity at global route (with free tracks, accepted for this
+configuration only), placed WNS of -62.5 ps, reset bounds with 6.7 and
+11.9 ps, a setup margin that the correlation puts at 9 ps, mutant
+survivor 97 (the kernel gate held open; the gate bench, an extra bench of
+rdoq4's configuration, catches it, which a release does not count), the
+record rows, and the outline's freeze as a locked goal.
+
 ## Targets and results
 
-Routed figures come from the release 1.2 runs (`make signoff
+The table is `rdoq`'s. Routed figures come from the release 1.2 runs (`make signoff
 SIGNOFF_ARGS=--record` on `30d846b`, and `--release` on `e16a329`, which
 rebuilt the same final DEF), at SS, 0.63 V, 100 C with 5% OCV and hold also
 at FF. Bench figures come from the same runs.
@@ -95,8 +131,9 @@ activity at SS and TT.
 | `flow/` | the layout flow's settings and hooks: outline, pins, macros, grid, taps, scan, placement |
 | `scripts/` | checks of the project's own: floorplan and scan rules, placement checks, density, drop estimate, picture |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
-| `signoff/` | sign-off configuration and the locked limits |
-| `mk/` | make rules of the hand-off views, path classes, parasitic correlation, power report and clock-gate bench |
+| `signoff/` | sign-off configurations (`rdoq`, `rdoq4`, and the sustained-rate power studies `*_pipe`) and the locked limits |
+| `designs/` | the design file of `rdoq4` (`design.json` is `rdoq`'s) |
+| `mk/` | make rules of the hand-off views, path classes, parasitic correlation, power reports, clock-gate and stall benches, and each configuration's own settings (`config_*.mk`) |
 | `views/` | the committed abstract, Liberty models and macro clock table |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
@@ -112,9 +149,12 @@ lock,design,bench,mutants,coverage`) beside the flow through placement with
 its checks, the equivalence check of the placed netlist against the RTL,
 sign-off's early checks on the placed DEF, the floorplan and scan rules with
 their self-test, every bench run in the four-state simulator, the kernel
-clock-gate bench and the bench of the other clock gates
-(`make clock-gate-bench`), each with its self-test. It took 12
-minutes on 15 cores on a clean clone (release 1.2).
+clock-gate bench, the bench of the other clock gates
+(`make clock-gate-bench`) and the rate-bank stall bench
+(`make stall-bench`), each with its self-test, all for `rdoq`. For `rdoq4`
+it runs sign-off's lock, design and bench checks and the stall bench with
+its self-test (`make ci-rdoq4`). It took 10 minutes on 15 cores on a
+clean clone of `03dc2dd`.
 
 `make signoff` runs outside CI, in about 100 minutes on 15 cores: it
 rebuilds every stage to the GDS and the hand-off views, and then runs every
@@ -128,13 +168,16 @@ theirs, the abstract and Liberty checks with theirs, the pin-access trial,
 and the path classes (`make path-classes`). A trial layout in another
 folder is judged with `signoff run signoff/rdoq.toml -D build=FOLDER`.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
-`equiv`, `early`, `picture`, `notch-picture`, `check-floorplan`,
-`square-density`, `ir-estimate`, `four-state`, `gate-bench`, `scan-shift`,
-`clock-check`, `check-floorplan-final`, `handoff`, `views`, `pin-trial`,
-`pin-trial-1.0`, `path-classes`, `rc-compare`, `drc-windows`,
-`clock-gate-bench`, `power-report`; the Makefile
-and `mk/` list them.
+Every target takes `CONFIG=rdoq4` for the four-lane derivative, which
+builds in `build/rdoq4` and is judged by `signoff/rdoq4.toml`. Other
+targets: `make synth`, `unit-table`, `floorplan`, `place`,
+`place-classes`, `cts`, `route`, `final`, `equiv`, `early`, `picture`,
+`notch-picture`, `check-floorplan`, `square-density`, `ir-estimate`,
+`four-state`, `gate-bench`, `scan-shift`, `clock-check`,
+`check-floorplan-final`, `handoff`, `views`, `pin-trial`, `pin-trial-1.0`,
+`path-classes`, `rc-compare`, `drc-windows`, `clock-gate-bench`,
+`stall-bench`, `power-report`, `pipe-power`; the Makefile and `mk/` list
+them.
 
 ## Required tools
 
