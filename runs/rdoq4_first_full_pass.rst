@@ -187,8 +187,8 @@ Global route and routing
 ------------------------
 
 Global route leaves one gcell edge over its adjusted capacity, on M7 beside
-lane 1's macro pins (62.7, 102.0 um), with free tracks under it
-(``GRT-9010``). rdoq's gate stops at any overflow. rdoq4's first pass routes
+lane 1's macro pins (62.7, 102.0 um), with free tracks under it,
+as the router's log says. rdoq's gate stops at any overflow. rdoq4's first pass routes
 on where every such edge keeps free tracks (``ROUTE_OVER_ADJUSTED`` in
 ``mk/config_rdoq4.mk``), and its closure takes this out. Earlier global
 routes of rdoq4 left one edge at the inner corner of the L, and two edges
