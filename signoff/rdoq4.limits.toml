@@ -78,3 +78,9 @@ max = 72.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 120.0
+
+# OUTLINE
+# The bounding square of rdoq4's L, fixed at its first full pass: 255.96 um x 255.96 um.
+[[goal]]
+figure = "die_area_um2"
+max = 65515.6
