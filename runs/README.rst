@@ -219,8 +219,8 @@ draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
      - +10.0 (FF)
      - 1 (free tracks)
      - 0 (136 windows)
-     - 150,387
-     - 21,307
+     - 151,087
+     - 21,338
      - ``rdoq4_first_full_pass.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in

@@ -251,9 +251,11 @@ gate simulation, crossings, bench, coverage, mutants and goals all passed.
    * - SLVT share
      - 12.7% of cells
      - 17.6%
-   * - Placed cells, cell area
-     - 113,920, 16,277.2 um2
-     - 150,387, 21,307.1 um2
+   * - Placed cells, cell area (sign-off's placement figures: every cell
+       but macros, taps, fillers and decaps, tie cells included)
+     - 114,446, 16,300.2 um2
+     - 151,087, 21,337.8 um2 (150,387 and 21,307.1 um2 without the 700
+       tie cells)
    * - Static drop, VDD / VSS
      - 0.68% / 0.55%
      - 0.68% / 0.59%
