@@ -87,7 +87,16 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
 
 # RESETS
 # The input delays only make these paths clocked for check_setup. The bounds below replace their timing.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# Under -ignore_clock_latency the timer keeps an input delay's reference pin arrival in the data arrival but drops
+# an output delay's at the capture, so rst_n counted from the mean arrival is bounded to one mean arrival less than
+# the period gives. With RESET_BOUND_AT_EDGE set (a configuration's setting, given to the flow and to sign-off's
+# func mode alike) rst_n counts from the clock's edge at the port instead: a fall of rst_n one period before an edge
+# reaches each valid output within the period less the output's budget. Without it the stricter reading stands.
+if {[info exists ::env(RESET_BOUND_AT_EDGE)] && $::env(RESET_BOUND_AT_EDGE)} {
+  set_input_delay -clock clk 0 [get_ports rst_n]
+} else {
+  set_input_delay {*}$core 0 [get_ports rst_n]
+}
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 # rst_n is asynchronous. Its synchronizer retimes assertion and release, and the pin also gates res_ready,

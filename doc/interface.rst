@@ -121,8 +121,12 @@ edge where ``valid`` and ``ready`` are both high.
      - scan chains; chain 0 is clocked by ``ring_clk``, the rest by ``clk``
 
 ``res_ready``, ``dec_valid``, ``lvl_valid`` and ``coef_valid`` are forced low
-by ``rst_n`` without waiting for a clock edge, so no transfer takes place at
-any edge where ``rst_n`` is low.
+by ``rst_n`` without waiting for a clock edge. A fall of ``rst_n`` at least
+one ``clk`` period (1000 ps) before an edge stops transfers from that edge
+on; at an edge less than a period after the fall a transfer may still take
+place, since the pin has no timing relation to the clock. The block meets
+this as a bound from the pin to each of these ports of the period less the
+port's output budget (the specification's Timing section, Reset bound).
 
 Pin placement
 ~~~~~~~~~~~~~

@@ -179,13 +179,3 @@ if {[file exists $scan_swap]} {
 # the old instances would be left out of the stage's constraints. Reading the
 # constraints again binds them to the scan flops.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
-
-# RESET BOUNDS
-# rst_n gates the valid outputs, and those bounds count from the clock's mean
-# arrival, which placement's ideal clocks leave at zero. A configuration may
-# give the arrival that its tree is expected to reach (RESET_BOUND_ARRIVAL_PS
-# in flow/CONFIG.mk), so that placement and its repairs see those paths as
-# the tree will leave them. The tree step reads the constraints again.
-if {[info exists ::env(RESET_BOUND_ARRIVAL_PS)]} {
-  set_input_delay -clock clk $::env(RESET_BOUND_ARRIVAL_PS) [get_ports rst_n]
-}

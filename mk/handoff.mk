@@ -81,7 +81,9 @@ $(HANDOFF_WORK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # CONSTRAINTS
 # The timer reads each mode's SDC on the netlist before the tree is known and
 # writes it back flat; handoff_sdc.py then drops the driving cells, which
-# the model would count into every arc, and names the reference register.
+# the model would count into every arc, and names the reference register,
+# except on rst_n where the configuration times it from the clock's edge
+# (RESET_BOUND_AT_EDGE).
 $(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(RELEASE_DONE) constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(dir $@)
 	HANDOFF_LIBS="$(SYNTH_LIBS)" HANDOFF_NETLIST=$(RELEASE_NETLIST) HANDOFF_TOP=$(DESIGN) \
@@ -97,7 +99,8 @@ $(HANDOFF)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/$(DESIGN)_%.sdc scripts/handoff_
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/arrivals.tsv)
 	@mkdir -p $(dir $@)
 	python3 scripts/handoff_sdc.py $< constraints/$(DESIGN)_$*.sdc $@ \
-		--arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/arrivals.tsv)
+		--arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(corner)/arrivals.tsv) \
+		$(if $(and $(RESET_BOUND_AT_EDGE),$(filter func,$*)),--at-edge rst_n)
 
 # CORNER SESSIONS
 # Each corner's models, its register clock arrivals and, at SS and FF, the

@@ -9,6 +9,8 @@ parser.add_argument("source", help="the committed SDC")
 parser.add_argument("output")
 parser.add_argument("--arrivals", nargs="+", required=True, metavar="CORNER=TSV",
                     help="register clock arrivals of each corner (clock, pin, ps, mean ps)")
+parser.add_argument("--at-edge", nargs="*", default=[], metavar="PORT",
+                    help="ports whose delays count from the clock's edge and keep no reference pin")
 args = parser.parse_args()
 
 # REFERENCE PINS
@@ -38,17 +40,22 @@ for clock, pins in sorted(arrivals.items()):
 
 # CONSTRAINTS
 # Continued lines are joined, write_sdc's banners and the driving cells left
-# out, and every port delay gets its clock's reference pin.
+# out, and every port delay gets its clock's reference pin, except on the
+# ports that the constraints time from the clock's edge (--at-edge).
 with open(args.base) as base:
     text = base.read().replace("\\\n", " ")
 lines = []
 delayed = 0
+edge_ports = set()
 for line in text.splitlines():
     line = re.sub(r"\s+", " ", line).strip()
     if not line or line.startswith("#") or line.startswith("set_driving_cell"):
         continue
     match = re.match(r"(set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*?)( \[get_ports .*)$", line)
-    if match:
+    at_edge = match and re.fullmatch(r" \[get_ports \{(\S+)\}\]", match.group(3))
+    if at_edge and at_edge.group(1) in args.at_edge:
+        edge_ports.add(at_edge.group(1))
+    elif match:
         if "-reference_pin" in line:
             sys.exit("FAIL handoff-sdc: the base SDC already has a reference pin")
         pin = chosen[match.group(2)].replace("\\", "")
@@ -57,12 +64,17 @@ for line in text.splitlines():
     lines.append(line)
 if not delayed:
     sys.exit("FAIL handoff-sdc: no port delay in the base SDC")
+missing = sorted(set(args.at_edge) - edge_ports)
+if missing:
+    sys.exit(f"FAIL handoff-sdc: no port delay of {' '.join(missing)} in the base SDC")
 
 with open(args.output, "w") as out:
     out.write(f"# Written by make handoff-timing from {args.source}, read by the timer in its sign-off\n")
     out.write("# mode (SIGNOFF_MODE set) and written back flat, without the driving cells. at_mean_arrival\n")
     out.write("# is resolved to the register whose clock arrival lies nearest its clock's mean at every\n")
     out.write("# corner. Times in ps.\n")
+    if edge_ports:
+        out.write(f"# {', '.join(sorted(edge_ports))}: delays from the clock's edge at the pin, no reference pin.\n")
     out.write("#\n")
     out.write("# Reference register arrivals (ps), for a top that times the block by its Liberty model:\n")
     for clock in sorted(chosen):

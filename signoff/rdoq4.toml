@@ -10,9 +10,12 @@ synth = "$build/synth/rdoq.v"
 def = "$build/final/rdoq.def"
 gds = "$build/final/rdoq.gds"
 
+# rst_n's bound counts from the clock's edge at the port (the specification's
+# Reset section), as mk/config_rdoq4.mk gives the flow.
 [[mode]]
 name = "func"
 sdc = ["constraints/rdoq_func.sdc"]
+vars = { RESET_BOUND_AT_EDGE = "1" }
 
 [[mode]]
 name = "shift"
