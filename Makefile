@@ -16,6 +16,10 @@ include mk/config_$(CONFIG).mk
 export RDOQ_CONFIG := $(CONFIG)
 RTL_FILES ?= rtl/rdoq_pkg.sv $(filter-out rtl/rdoq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC  ?= constraints/rdoq_func.sdc
+# Settings that a configuration gives the constraints (mk/config_CONFIG.mk
+# exports them); each stage that reads the constraints hashes them. Empty for
+# rdoq, so its hashes stay as they were.
+SDC_SETTINGS = $(if $(RESET_BOUND_AT_EDGE),RESET_BOUND_AT_EDGE=$(RESET_BOUND_AT_EDGE))
 THREADS   ?= 4
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -47,7 +51,7 @@ include tools/tools.mk
 
 FLOORPLAN_HOOKS := flow/config.mk flow/$(CONFIG).mk flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
 	flow/pdn_pins.tcl $(wildcard flow/scan_swap.tcl) scripts/netlist_size.tcl
-PLACE_HOOKS     := flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_HOOKS     := flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) $(CONFIG_PLACE_HOOKS)
 SDC_SHIFT       ?= constraints/rdoq_shift.sdc
 REPORTS         := $(WORK_HOME)/reports
 PICTURE         := $(WORK_HOME)/$(VIEW_NAME).png
@@ -98,17 +102,17 @@ endef
 $(HASHES)/synth: FORCE
 	@test -n "$(filter %/$(DESIGN).sv,$(RTL_FILES))" || { echo "Error: no $(DESIGN).sv among the RTL files"; exit 1; }
 	$(call update_hash,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
-		"$(SYNTH_VERSION)" $(SYNTH_LIBS) "$(DONT_USE)" $(RTL_DEFINES))
+		"$(SYNTH_VERSION)" $(SYNTH_LIBS) "$(DONT_USE)" $(RTL_DEFINES) $(SDC_SETTINGS))
 
 $(HASHES)/floorplan: $(NETLIST) FORCE
-	$(call update_hash,$(NETLIST) $(FLOORPLAN_HOOKS) tools/tools.mk,"$(PNR_VERSION)" "$(DONT_USE)")
+	$(call update_hash,$(NETLIST) $(FLOORPLAN_HOOKS) tools/tools.mk,"$(PNR_VERSION)" "$(DONT_USE)" $(SDC_SETTINGS))
 
 $(HASHES)/place: $(HASHES)/floorplan FORCE
 	$(call update_hash,$(HASHES)/floorplan $(PLACE_HOOKS),"$(PNR_VERSION)")
 
 $(HASHES)/place_checks: $(HASHES)/place FORCE
 	$(call update_hash,$(HASHES)/place scripts/check_sdc.tcl scripts/check_place.tcl $(SDC_FUNC) $(SDC_SHIFT),\
-		$(SYNTH_LIBS))
+		$(SYNTH_LIBS) $(SDC_SETTINGS))
 
 # The reference is the RTL that synthesis read, so the synthesis inputs count too.
 $(HASHES)/equiv: $(HASHES)/place $(HASHES)/synth FORCE
@@ -286,14 +290,36 @@ notch-picture: $(RELEASE_DONE)
 # DRC WINDOWS
 # Sign-off's deck runs on a sample of the die's windows, another for each
 # --seed. The windows that the runs in DRC_RUNS covered, from their clips.
+# rdoq keeps release 1.2's draws and table; any other configuration draws
+# into its own build folder (make drc-draws) and writes its own table, with
+# the windows of the L that no draw reached.
+ifeq ($(VIEW_NAME),rdoq)
 DRC_RUNS ?= $(sort $(wildcard build/signoff/drc_seed*))
+DRC_TABLE := runs/drc_windows.tsv
+else
+DRC_DRAWS := $(WORK_HOME)/drc_draws
+DRC_RUNS ?= $(sort $(wildcard $(DRC_DRAWS)/seed*))
+DRC_TABLE := runs/$(VIEW_NAME)_drc_windows.tsv
+DRC_UNDRAWN := runs/$(VIEW_NAME)_drc_undrawn.tsv
+endif
+DRC_SEEDS ?= 1 2 3 4 5 6
 
 drc-windows: $(RELEASE_DONE)
 	@test -n "$(DRC_RUNS)" || { echo "FAIL drc-windows: no runs in DRC_RUNS"; exit 1; }
-	DRC_WINDOWS_JOBS=$(THREADS) $(PYTHON_EXE) scripts/drc_windows.py $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(RELEASE_DEF)) \
-		runs/drc_windows.tsv $(DRC_RUNS)
+	DRC_WINDOWS_JOBS=$(THREADS) DRC_WINDOWS_UNDRAWN=$(DRC_UNDRAWN) \
+		$(PYTHON_EXE) scripts/drc_windows.py $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(RELEASE_DEF)) \
+		$(DRC_TABLE) $(DRC_RUNS)
 
-.PHONY: drc-windows
+# Further draws of the released layout, one sign-off DRC run a seed, each
+# into a folder of its own.
+drc-draws: $(RELEASE_DONE)
+	@test -n "$(DRC_DRAWS)" || { echo "Error: $(CONFIG) keeps release 1.2's draws in build/signoff"; exit 1; }
+	@mkdir -p $(DRC_DRAWS)
+	@status=0; for seed in $(DRC_SEEDS); do \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(DRC_DRAWS)/seed$$seed \
+			> $(DRC_DRAWS)/seed$$seed.log 2>&1 || status=1; tail -1 $(DRC_DRAWS)/seed$$seed.log; done; exit $$status
+
+.PHONY: drc-windows drc-draws
 
 doc-picture:
 	@test -f $(PICTURE) || { echo "Error: no $(PICTURE); run make picture first"; exit 1; }

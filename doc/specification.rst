@@ -645,7 +645,18 @@ share of the registers. With lanes 1 and 2 both in the corner it would
 carry 0.73 against 0.34 in the legs, so lane 1 straddles the corner's
 boundary with the west leg instead: its macros stand east of band A,
 centred on that boundary, pins east. The budgets are then 0.52 in the west
-leg and 0.57 in the corner.
+leg and 0.57 in the corner. The straddling stack lines up its pin faces, so
+that the scan table, 6.27 um wider than the buffers, stands out on the back:
+stacked on its back edge, as in the first full pass, the table stood out
+under the buffers' pin face, and the transpose buffer's outputs, which run
+south past it to the lane's logic, could cross it only above its first four
+layers, where one gcell edge of M7 ended over capacity.
+
+rdoq4 times the ``rst_n`` bound from the clock's edge at the pin (Timing,
+Reset bound), and its placement ends with a setup repair on placement's wire
+estimate: placement itself sizes no gate, and the deep kernel and trellis
+paths left it 40 to 70 ps short at SS with ideal clocks, by an amount that
+moved by tens of picoseconds with small changes to the floorplan.
 
 Power
 -----
@@ -685,3 +696,31 @@ the decision port, 500 ps on levels, 350 ps on coefficients and 4 ns on the
 ring. Each input enters a register, and each output leaves one, except the
 four handshake outputs that pass the reset AND and the three ready inputs
 that drive one level of logic into their port register's enable.
+
+Reset bound
+~~~~~~~~~~~
+
+``rst_n`` is asynchronous, and besides its synchronizer it forces
+``res_ready`` and the three output valids low at once (Clocks and resets).
+Its bound is one ``clk`` period: a fall of ``rst_n`` at least 1000 ps before
+an edge stops transfers from that edge on, and at an edge less than a period
+after the fall a transfer may still take place. At the block this is a bound
+from the pin to each gated port of the period less the port's output budget,
+without clock latency: 450 ps to ``dec_valid``, 500 ps to ``lvl_valid``,
+600 ps to ``res_ready`` and 650 ps to ``coef_valid``; the synchronizer's
+inputs take the whole period. No delay could keep a stronger promise, such as
+no transfer at any edge where ``rst_n`` is low, for a pin with no timing
+relation to the clock.
+
+The constraints give ``rst_n`` an input delay of 0 so that its paths are
+clocked, and bound them with ``set_max_delay 1000 -ignore_clock_latency``.
+Counted from the clock's mean arrival, as the data ports' delays are, the
+timer keeps the reference register's arrival in the data arrival while the
+capture side drops the output delay's reference, so the pin-to-port bound
+shrinks by the mean arrival: in rdoq4's first full pass ``rst_n`` to
+``dec_valid`` was held to 150.1 ps (450 less 299.9 ps of reference arrival
+at SS) and met it with 6.7 ps to spare. rdoq4 counts the delay from the
+clock's edge at the pin instead, as its make settings and its sign-off's
+functional mode give the constraints (``RESET_BOUND_AT_EDGE``), which is the
+bound above. rdoq keeps the stricter reading until its next rebuild: a
+tighter bound is safe, and release 1.2's layout meets it.

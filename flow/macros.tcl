@@ -126,6 +126,10 @@ set crossbar_width [expr {$crossbar_area / (2 * $bank_height * $utilization)}]
 set end_cap [ord::dbu_to_microns [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]]
 set least_row [expr {14 + 2 * ($halo + $end_cap + $site)}]
 set channel [snap_up [expr {max(2 * ($halo + $bank_zone) + $crossbar_width, $least_row)}] $site]
+# A configuration may widen it for the routes that leave it (BANK_CHANNEL_EXTRA_UM in flow/CONFIG.mk).
+if {[info exists ::env(BANK_CHANNEL_EXTRA_UM)]} {
+  set channel [snap_up [expr {$channel + $::env(BANK_CHANNEL_EXTRA_UM)}] $site]
+}
 puts [format "Macros: utilization %.3f, crossbar %.0f um2, channel %.2f um, bank hold zone %.2f um" \
   $utilization $crossbar_area $channel $bank_zone]
 
@@ -366,7 +370,15 @@ if {$straddle} {
     lassign [size_of gen_lane\[$lane\].u_lane.$part.u_macro] width height
     set stack [expr {$stack + $height}]
   }
-  put_lane $lane [expr {$band_a_x1 + $bank_width + 2 * $halo + 2.0}] left [expr {$half + floor($stack / 2)}] 0 MY
+  # A configuration may line the stack up on its pin faces (STRADDLE_PIN_FACE
+  # in flow/CONFIG.mk): the wider scan table then stands out on the back.
+  set back [expr {$band_a_x1 + $bank_width + 2 * $halo + 2.0}]
+  if {[info exists ::env(STRADDLE_PIN_FACE)] && $::env(STRADDLE_PIN_FACE)} {
+    lassign [size_of gen_lane\[$lane\].u_lane.u_coefbuf.u_macro] buffer_width
+    put_lane $lane [expr {$back + $buffer_width}] right [expr {$half + floor($stack / 2)}] 0 MY
+  } else {
+    put_lane $lane $back left [expr {$half + floor($stack / 2)}] 0 MY
+  }
   set moved [expr {[lane_area $lane] / 2}]
   puts [format "Macros: lane %d straddles the west leg, budgets west leg %.2f, corner %.2f" $lane \
     [expr {([lane_area [lindex $lanes_a 0]] + $moved) / ($west_room - [macro_area_of $lane] / 2)}] \

@@ -4,10 +4,35 @@
 # 54% of the L, in whole row pairs), as make floorplan's size step gave it.
 DIE_SIDE = 255.960
 
-# The reset bounds count from the tree's mean arrival, and so, at placement,
-# from the arrival that the estimate of the first pass gives its tree: about
-# 300 ps at SS with placement's wire values (release 1.2's tree reached
-# 302 ps there, and the L adds 37 um to the far corner). Placed against an
-# ideal clock, the first global route left rst_n to dec_valid 8.4 ps short,
-# and 2.2 ps over once placed against this arrival.
-export RESET_BOUND_ARRIVAL_PS = 300
+# Repair margins from the correlation of the first pass (make rc-compare
+# CONFIG=rdoq4): global route's estimate was optimistic by at most 8.3 ps of
+# setup and 5.7 ps of hold over the 500 worst endpoints, so setup takes 9 ps
+# (the shared 8 falls short); hold keeps the shared 13.
+export SETUP_SLACK_MARGIN = 9
+
+# The straddling lane's stack lines up its pin faces. Stacked on its back
+# edge, the scan table stands 6.27 um out past the buffers' pin face, and
+# the transpose buffer's outputs, which run south past it to the lane's
+# logic, crossed its first four layers only above it: the first pass's one
+# gcell edge over capacity, on M7 at (62.7, 102.0) um.
+export STRADDLE_PIN_FACE = 1
+
+# Placement ends with a setup repair on its wire estimate (the script says
+# why); mk/config_rdoq4.mk counts the script among the stage's inputs.
+export POST_DETAIL_PLACE_TCL = $(hooks)place_repair.tcl
+
+# GLOBAL ROUTE WITHOUT OVERFLOW
+# With the stack on its pin face, the first global route left five gcell
+# edges over capacity elsewhere: two in band A's channel, three at the mouth
+# of band B's channel into the south leg. Each copy's banks serve two lanes
+# here, and the channel's width follows only the crossbar's cell area, so
+# it is widened by 4 um for the routes that leave it. That left one edge,
+# on M3, at a place that moved from run to run (the west leg's and the south
+# leg's open logic): the first layer above the cells' pins, where pin
+# density decides. Global placement pads each cell by a site on either side
+# and aims at a density 0.10 over the least it needs, not 0.20, so that the
+# pins spread; the first routes' overflow fell from 18,016 to 13,924 tracks
+# and the route ends with none.
+export BANK_CHANNEL_EXTRA_UM = 4
+export PLACE_DENSITY_LB_ADDON = 0.10
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

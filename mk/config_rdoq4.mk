@@ -5,8 +5,16 @@ DESIGN_JSON := designs/rdoq4.json
 RTL_DEFINES := RDOQ_LANES=4
 VIEW_NAME   := rdoq4
 
-# The first pass routes on although global route leaves a gcell edge or two
-# over the adjusted capacity, each with free tracks (the first global routes
-# of rdoq4 ended with one and two such edges, at the inner corner of the L and
-# beside the straddling lane's pins). Its closure takes this out.
-ROUTE_OVER_ADJUSTED := 1
+# rst_n's bound counts from the clock's edge at the port, as the
+# specification states it (Reset section), and not from the mean arrival;
+# the constraints read this, in the flow and in sign-off's func mode.
+export RESET_BOUND_AT_EDGE := 1
+
+# The placement stage ends with a setup repair (flow/place_repair.tcl, which
+# flow/rdoq4.mk names); its script counts among the stage's inputs.
+CONFIG_PLACE_HOOKS := flow/place_repair.tcl
+
+# The abstract's check reads the outline from the specification's section
+# on this configuration, and the port widths at four lanes.
+ABSTRACT_SPEC_SECTION := Four-lane derivative
+ABSTRACT_PARAMETERS   := LANES=4 SCAN_CHAINS=80
