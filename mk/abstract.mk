@@ -23,9 +23,13 @@ $(ABSTRACT): $(RELEASE_DONE) scripts/write_abstract.tcl scripts/abstract.py tool
 
 # CHECK
 # Edges and layers of every port, the notch and the outline, read back with
-# OpenROAD's LEF reader. The second argument replaces the interface note.
+# OpenROAD's LEF reader. The second argument replaces the interface note. A
+# configuration of its own outline and parameters names the specification's
+# section that gives the outline (ABSTRACT_SPEC_SECTION) and the parameters
+# that differ from the interface note's (ABSTRACT_PARAMETERS).
 abstract_check = CHECK_LEF=$(1) CHECK_TECH_LEF=$(TECH_LEF) CHECK_TOP=$(DESIGN) \
 	CHECK_INTERFACE=$(or $(2),doc/interface.rst) CHECK_SPEC=doc/specification.rst \
+	CHECK_SPEC_SECTION="$(ABSTRACT_SPEC_SECTION)" CHECK_PARAMETERS="$(ABSTRACT_PARAMETERS)" \
 	$(OPENROAD) -python -exit -no_init -no_splash -threads 1 scripts/check_abstract.py
 
 handoff-abstract-check: $(ABSTRACT)

@@ -111,6 +111,12 @@ def list_table(text, path, name="port table"):
 def interface_ports(path):
     text = read_text(path)
     parameters = {name: int(value) for name, value in re.findall(r"``(\w+)`` is (\d+)", text)}
+    # A configuration of other parameters gives them as NAME=VALUE words.
+    for word in os.environ.get("CHECK_PARAMETERS", "").split():
+        name, _, value = word.partition("=")
+        if name not in parameters or not value.isdigit():
+            stop(f"CHECK_PARAMETERS: '{word}' names no parameter of {path} with a whole number")
+        parameters[name] = int(value)
     rows = list_table(section(text, "Ports", path), path)
     header = [cell.strip() for cell in rows[0]]
     if header[:3] != ["Port", "Dir", "Width"]:
@@ -175,6 +181,9 @@ def pin_placement(path):
 
 def bounding_square(path):
     text = read_text(path)
+    # A configuration's own outline stands in a section of its own.
+    if os.environ.get("CHECK_SPEC_SECTION"):
+        text = section(text, os.environ["CHECK_SPEC_SECTION"], path)
     match = re.search(r"Die, the bounding square\s*\n\s*- ([0-9.]+) um x ([0-9.]+) um", text)
     if not match or match.group(1) != match.group(2):
         stop(f"no square in the row 'Die, the bounding square' of {path}")

@@ -133,6 +133,23 @@ def main():
         out.write("run\tverdict\tcolumn\trow\n")
         out.write("\n".join(rows) + "\n")
     print(f"covered {len(covered)} of {count * count} windows")
+    # The L: the die less its north-east quarter, which the count splits
+    # evenly. Its windows that no run drew, where DRC_WINDOWS_UNDRAWN asks.
+    undrawn_file = os.environ.get("DRC_WINDOWS_UNDRAWN")
+    if undrawn_file:
+        if count % 2:
+            fail(f"{count} windows a side do not split the die's quarters")
+        half = count // 2
+        in_l = [(column, row) for column in range(count) for row in range(count)
+                if not (column >= half and row >= half)]
+        undrawn = [cell for cell in in_l if cell not in covered]
+        with open(undrawn_file, "w") as out:
+            out.write(f"# Written by make drc-windows (scripts/drc_windows.py): the windows of the L that no run drew, "
+                      f"{count} x {count} windows of {side} um, column and row from the south-west\n")
+            out.write("column\trow\tx_um\ty_um\n")
+            for column, row in undrawn:
+                out.write(f"{column}\t{row}\t{column * pitch:.2f}\t{row * pitch:.2f}\n")
+        print(f"the L has {len(in_l)} windows: {len(in_l) - len(undrawn)} drawn, {len(undrawn)} never drawn")
 
 
 if __name__ == "__main__":
