@@ -196,6 +196,8 @@ $(HASHES)/route: $(HASHES)/cts FORCE
 
 $(WORK_HOME)/route.done: $(HASHES)/route $(WORK_HOME)/cts.done
 	rm -f $@ $(WORK_HOME)/final.done $(RESULTS)/5_* $(RESULTS)/6_*
+	@# A route without overflow writes no congestion report, so an earlier one would stay.
+	rm -f $(WORK_HOME)/reports/asap7/$(DESIGN)/base/congestion*.rpt
 	$(call orfs_run,do-5_1_grt)
 	@overflow=$$($(call grt_overflow,$(LOG_DIR)/5_1_grt.log)); \
 		if [ "$$overflow" != 0 ] && [ -n "$(ROUTE_OVER_ADJUSTED)" ] && $(call grt_free_tracks,$(LOG_DIR)/5_1_grt.log); then \

@@ -79,11 +79,41 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # HAND-OFF VIEWS
-# The macro clock-arrival table, written by make handoff-macro-clock
-# CONFIG=rdoq4 from the final layout and copied under rdoq4's own name.
+# The small text views of make handoff CONFIG=rdoq4, copied by make views
+# under rdoq4's own names. The check pairs a pattern's files by name, so
+# each view whose committed name differs from the built one has an entry of
+# its own.
 [[rebuilt]]
 committed = "views/rdoq4_macro_clock.txt"
 built = "$build/handoff/macro_clock.txt"
+
+[[rebuilt]]
+committed = "views/rdoq4.lef"
+built = "$build/handoff/rdoq.lef"
+
+[[rebuilt]]
+committed = "views/rdoq4_SS_max.lib"
+built = "$build/handoff/lib/rdoq_SS_max.lib"
+
+[[rebuilt]]
+committed = "views/rdoq4_SS_min.lib"
+built = "$build/handoff/lib/rdoq_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/rdoq4_TT_max.lib"
+built = "$build/handoff/lib/rdoq_TT_max.lib"
+
+[[rebuilt]]
+committed = "views/rdoq4_TT_min.lib"
+built = "$build/handoff/lib/rdoq_TT_min.lib"
+
+[[rebuilt]]
+committed = "views/rdoq4_FF_max.lib"
+built = "$build/handoff/lib/rdoq_FF_max.lib"
+
+[[rebuilt]]
+committed = "views/rdoq4_FF_min.lib"
+built = "$build/handoff/lib/rdoq_FF_min.lib"
 
 # EXTRA BENCH
 # The kernel's clock gate changes no port, so a gate held open while the
