@@ -476,6 +476,9 @@ CHAIN_REPORT := $(WORK_HOME)/reports/asap7/$(DESIGN)/base/scan_chains.tsv
 SIGNOFF_OUT  := build/signoff/$(CONFIG)
 # Extra options of the sign-off command, such as --record to write runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# Checks that sign-off runs side by side; a configuration whose checks need
+# more memory sets fewer.
+SIGNOFF_JOBS ?= 4
 
 scan-shift: $(RELEASE_DONE)
 	python3 scripts/scan_shift_sim run $(RELEASE_NETLIST) $(CHAIN_REPORT) --work $(WORK_HOME)/scan_shift
@@ -535,7 +538,7 @@ signoff: $(RELEASE_DONE)
 	$(MAKE) --no-print-directory four-state || { status=1; failed="$$failed four-state"; }; \
 	$(MAKE) --no-print-directory gate-bench gate-bench-selftest || { status=1; failed="$$failed gate-bench"; }; \
 	$(MAKE) --no-print-directory clock-gate-bench clock-gate-bench-selftest || { status=1; failed="$$failed clock-gate-bench"; }; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
 	for part in clock-check clock-check-selftest check-floorplan-final check-floorplan-final-selftest \
 		handoff-abstract-check handoff-abstract-selftest pin-trial handoff-liberty-check handoff-liberty-selftest \
 		path-classes path-classes-selftest; do \

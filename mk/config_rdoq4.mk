@@ -18,3 +18,7 @@ CONFIG_PLACE_HOOKS := flow/place_repair.tcl
 # on this configuration, and the port widths at four lanes.
 ABSTRACT_SPEC_SECTION := Four-lane derivative
 ABSTRACT_PARAMETERS   := LANES=4 SCAN_CHAINS=80
+
+# Sign-off runs two checks at a time: at 150,000 cells four side by side ran
+# out of memory on this machine (its notes say so); the first pass ran at two.
+SIGNOFF_JOBS := 2
