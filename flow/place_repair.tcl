@@ -5,8 +5,10 @@
 # repair fixes only slew, load and fanout, so the deep kernel and trellis
 # paths leave placement short at SS with ideal clocks by an amount that moves
 # by tens of picoseconds with any change to the floorplan. A setup repair on
-# placement's wire estimate, with the flow's margin, takes them in before the
-# tree; the tree step repairs again on the built tree, with hold.
+# placement's wire estimate takes them in before the tree. The flow clears
+# its setup margin for the placement stage, so this repair aims at zero
+# slack; the tree step repairs again on the built tree, with the margin and
+# with hold.
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
