@@ -113,7 +113,7 @@ define corner_rules
 $(HANDOFF_WORK)/$(1)/corner.done: $(call HANDOFF_SPEF,$(1)) $(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc \
 		scripts/handoff_corner.tcl scripts/handoff_liberty.tcl $(call corner_libs,$(1))
 $(HANDOFF_CHECK)/$(1)/flat.done: $(call HANDOFF_SPEF,$(1)) $(call HANDOFF_SDC,func) \
-		scripts/handoff_corner.tcl $(call corner_libs,$(1))
+		scripts/handoff_corner.tcl scripts/handoff_reset_arcs.tcl $(call corner_libs,$(1))
 
 # The model's first comment names its target; nothing in it names a date or
 # a path.
@@ -151,7 +151,11 @@ $(HANDOFF)/macro_clock.txt: $(HANDOFF_WORK)/SS/macros.tsv $(HANDOFF_WORK)/FF/mac
 # model with -max and the early one with -min and sets its instance's derate
 # to 1, because the models already hold sign-off's derates. Every port's
 # setup and hold slack must agree with the flat netlist's and SPEF's, with
-# derates, within LIBERTY_TOLERANCE.
+# derates, within LIBERTY_TOLERANCE, and so must each reset's delay from its
+# pin to every output that it reaches, latest and earliest: the resets' paths
+# to the outputs leave the slack comparison, since under their bounds the
+# block's timer drops the output delay's reference arrival, which a top that
+# holds the delays as numbers cannot follow, but a top follows their arcs.
 # The tables hold the SDC's zero slews and 10 fF load as points, so the check
 # reads them without interpolation and the two sides agreed to the 0.01 ps
 # of rounding at every corner. The tolerance leaves room for the timer's
@@ -164,6 +168,7 @@ $(HANDOFF_CHECK)/%/flat.done:
 	@mkdir -p $(dir $@)
 	rm -f $@
 	HANDOFF_SDC=$(call HANDOFF_SDC,func) HANDOFF_PORTS=$(dir $@)ports.tsv HANDOFF_REFERENCES=$(dir $@)references.tsv \
+		HANDOFF_RESET_ARCS=$(dir $@)reset_arcs.tsv \
 		$(call corner_session,$*) > $(dir $@)flat.log 2>&1 || { tail -20 $(dir $@)flat.log; exit 1; }
 	touch $@
 
@@ -171,10 +176,12 @@ $(HANDOFF_CHECK)/%/flat.done:
 # the top and its table
 liberty_check = env CHECK_MODEL_MAX=$(1) CHECK_MODEL_MIN=$(2) CHECK_NETLIST=$(RELEASE_NETLIST) \
 	CHECK_SDC=$(call HANDOFF_SDC,func) CHECK_REFERENCES=$(3)/references.tsv CHECK_FLAT=$(3)/ports.tsv \
+	CHECK_RESET_ARCS=$(3)/reset_arcs.tsv \
 	CHECK_CORNER=$(4) CHECK_TOLERANCE=$(LIBERTY_TOLERANCE) CHECK_WORK=$(5) CHECK_REPORT=$(5)/table.txt \
 	$(STA) -no_init -exit -threads 1 scripts/handoff_liberty_check.tcl
 
-$(HANDOFF_CHECK)/%/check.done: $(HANDOFF_CHECK)/%/flat.done $(call HANDOFF_LIB,%) scripts/handoff_liberty_check.tcl
+$(HANDOFF_CHECK)/%/check.done: $(HANDOFF_CHECK)/%/flat.done $(call HANDOFF_LIB,%) scripts/handoff_liberty_check.tcl \
+		scripts/handoff_reset_arcs.tcl
 	rm -f $@
 	@$(call liberty_check,$(word 1,$(call HANDOFF_LIB,$*)),$(word 2,$(call HANDOFF_LIB,$*)),$(HANDOFF_CHECK)/$*,$*,$(HANDOFF_CHECK)/$*) \
 		> $(HANDOFF_CHECK)/$*/check.log 2>&1; status=$$?; grep -v '^Warning' $(HANDOFF_CHECK)/$*/check.log; exit $$status
@@ -184,7 +191,8 @@ handoff-liberty-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(co
 
 # Copies of the SS models with the clock-to-output of coef_last raised by
 # 50 ps must fail the check on that port, for setup by the late model and
-# for hold by the early one.
+# for hold by the early one; copies with the delay from rst_n to dec_valid
+# raised by 50 ps must fail it on that reset arc, latest and earliest.
 handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
 	@mkdir -p $(HANDOFF_CHECK)/selftest
 	python3 scripts/spoil_liberty.py $(word 1,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/$(DESIGN)_max.lib coef_last 50
@@ -194,10 +202,22 @@ handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
 		echo "FAIL: the Liberty check passed a spoiled model"; exit 1; fi
 	@grep -q "^  coef_last max: model" $(HANDOFF_CHECK)/selftest/check.log && \
 		grep -q "^  coef_last min: model" $(HANDOFF_CHECK)/selftest/check.log && \
-		grep -q "^FAIL handoff-liberty-check SS: 2 port slacks differ by more than the tolerance" $(HANDOFF_CHECK)/selftest/check.log || \
+		grep -q "^FAIL handoff-liberty-check SS: 2 port slacks and 0 reset arcs differ by more than the tolerance" $(HANDOFF_CHECK)/selftest/check.log || \
 		{ grep -v '^Warning' $(HANDOFF_CHECK)/selftest/check.log; echo "FAIL: the check failed for another reason"; exit 1; }
 	@grep "^  coef_last\|^FAIL" $(HANDOFF_CHECK)/selftest/check.log
 	@echo "PASS: the Liberty check refused the spoiled model"
+	python3 scripts/spoil_liberty.py $(word 1,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/$(DESIGN)_reset_max.lib dec_valid 50 rst_n
+	python3 scripts/spoil_liberty.py $(word 2,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/$(DESIGN)_reset_min.lib dec_valid 50 rst_n
+	@mkdir -p $(HANDOFF_CHECK)/selftest/reset
+	@if $(call liberty_check,$(HANDOFF_CHECK)/selftest/$(DESIGN)_reset_max.lib,$(HANDOFF_CHECK)/selftest/$(DESIGN)_reset_min.lib,$(HANDOFF_CHECK)/SS,SS,$(HANDOFF_CHECK)/selftest/reset) \
+		> $(HANDOFF_CHECK)/selftest/reset/check.log 2>&1; then \
+		echo "FAIL: the Liberty check passed a spoiled reset arc"; exit 1; fi
+	@grep -q "^  rst_n dec_valid max: model .* (reset arc)" $(HANDOFF_CHECK)/selftest/reset/check.log && \
+		grep -q "^  rst_n dec_valid min: model .* (reset arc)" $(HANDOFF_CHECK)/selftest/reset/check.log && \
+		grep -q "^FAIL handoff-liberty-check SS: 0 port slacks and 2 reset arcs differ by more than the tolerance" $(HANDOFF_CHECK)/selftest/reset/check.log || \
+		{ grep -v '^Warning' $(HANDOFF_CHECK)/selftest/reset/check.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@grep "^  rst_n\|^FAIL" $(HANDOFF_CHECK)/selftest/reset/check.log
+	@echo "PASS: the Liberty check refused the spoiled reset arc"
 
 # The corner sessions' and the SDC reader's outputs stay for inspection.
 .SECONDARY: $(HANDOFF_WORK)/$(DESIGN).spef \

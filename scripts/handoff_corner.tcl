@@ -168,9 +168,19 @@ proc bound_ports {sdc} {
 
 # Under their bounds the timer takes an output delay without its reference
 # register's arrival, which a top that holds the SDC's delays as numbers
-# cannot follow, so the resets' paths to the outputs leave the comparison on
-# both sides.
+# cannot follow, so the resets' paths to the outputs leave the slack
+# comparison on both sides; their delays from pin to port are compared
+# instead (HANDOFF_RESET_ARCS).
 if {[info exists ::env(HANDOFF_PORTS)]} {
+  # The resets' own arcs to the outputs stand in a table of their own
+  if {[info exists ::env(HANDOFF_RESET_ARCS)]} {
+    source [file join [file dirname [info script]] handoff_reset_arcs.tcl]
+    set out [open $::env(HANDOFF_RESET_ARCS) w]
+    dict for {key delay} [reset_arcs [bound_ports $::env(HANDOFF_SDC)]] {
+      puts $out [join [concat $key [format %.2f $delay]] \t]
+    }
+    close $out
+  }
   foreach port [bound_ports $::env(HANDOFF_SDC)] {
     set_false_path -from [get_ports $port] -to [all_outputs]
   }

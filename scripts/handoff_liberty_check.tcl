@@ -48,6 +48,7 @@ set stream [open $::env(CHECK_SDC)]
 set text [string map [list "\\\n" " "] [read $stream]]
 close $stream
 set excluded {}
+set resets {}
 foreach line [split $text \n] {
   if {[regexp {^\s*(#|$)} $line] || [string match current_design* $line]} {
     continue
@@ -66,10 +67,10 @@ foreach line [split $text \n] {
   } elseif {[regexp {get_(cells|pins|lib_cells|nets)} $line]} {
     continue
   }
-  # The resets' paths to the outputs are left out, as in the flat list
+  # The resets, whose paths to the outputs leave the slack comparison
   if {[string match "*-ignore_clock_latency*" $line]} {
     foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
-      set_false_path -from [get_ports $port] -to [all_outputs]
+      lappend resets $port
     }
   }
   eval $line
@@ -86,6 +87,17 @@ sta::set_analysis_type_cmd on_chip_variation
 foreach type {cell_delay cell_check} {
   set_timing_derate -$type -early 1.0 [get_cells u_rdoq]
   set_timing_derate -$type -late 1.0 [get_cells u_rdoq]
+}
+
+# The resets' delays from pin to port through the models, then their paths to
+# the outputs leave the slack comparison, as in the flat list: under their
+# bounds the block's timer drops the output delay's reference arrival, which
+# a top that holds the delays as numbers cannot follow.
+source [file join [file dirname [info script]] handoff_reset_arcs.tcl]
+set resets [lsort -unique $resets]
+set model_arcs [reset_arcs $resets]
+foreach reset $resets {
+  set_false_path -from [get_ports $reset] -to [all_outputs]
 }
 
 # COMPARISON
@@ -140,6 +152,54 @@ foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_na
   }
 }
 
+# Each reset's delay to each output in the models against the flat
+# netlist's, latest and earliest, with the worst difference of each reset.
+set flat_arcs {}
+set stream [open $::env(CHECK_RESET_ARCS)]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign [split $line \t] reset port side delay
+  if {![string is double -strict $delay]} {
+    error "line not understood in $::env(CHECK_RESET_ARCS): $line"
+  }
+  dict set flat_arcs [list $reset $port $side] $delay
+}
+close $stream
+if {[llength $resets] && ![dict size $flat_arcs]} {
+  error "no reset arcs in $::env(CHECK_RESET_ARCS)"
+}
+set arc_groups {}
+set arc_failures 0
+set arcs_compared 0
+foreach key [lsort -unique [concat [dict keys $flat_arcs] [dict keys $model_arcs]]] {
+  lassign $key reset port side
+  if {![dict exists $model_arcs $key]} {
+    lappend failures [format "%s %s %s: flat %.2f ps, no arc in the model (reset arc)" $reset $port $side [dict get $flat_arcs $key]]
+    incr arc_failures
+    continue
+  }
+  set model [dict get $model_arcs $key]
+  if {![dict exists $flat_arcs $key]} {
+    lappend failures [format "%s %s %s: model %.2f ps, none in the flat timing (reset arc)" $reset $port $side $model]
+    incr arc_failures
+    continue
+  }
+  set delay [dict get $flat_arcs $key]
+  incr arcs_compared
+  set difference [expr {$model - $delay}]
+  set group [list $reset $side]
+  if {![dict exists $arc_groups $group]} {
+    dict set arc_groups $group [list $delay $model $difference 0]
+  }
+  lassign [dict get $arc_groups $group] worst_flat worst_model worst_difference count
+  set pick [expr {$side eq "max" ? "max" : "min"}]
+  dict set arc_groups $group [list [tcl::mathfunc::$pick $worst_flat $delay] [tcl::mathfunc::$pick $worst_model $model] \
+    [expr {abs($difference) > abs($worst_difference) ? $difference : $worst_difference}] [incr count]]
+  if {abs($difference) > $tolerance} {
+    lappend failures [format "%s %s %s: model %.2f ps, flat %.2f ps (reset arc)" $reset $port $side $model $delay]
+    incr arc_failures
+  }
+}
+
 set out [open $::env(CHECK_REPORT) w]
 puts $out [format "Liberty models against flat timing with derates, %s, tolerance %s ps" $::env(CHECK_CORNER) $tolerance]
 puts $out [format "%-16s %-5s %5s %12s %12s %12s" group check ports "flat (ps)" "model (ps)" "worst diff"]
@@ -147,6 +207,13 @@ foreach key [lsort [dict keys $groups]] {
   lassign $key group side
   lassign [dict get $groups $key] worst_flat worst_model worst_difference count
   puts $out [format "%-16s %-5s %5d %12.2f %12.2f %+12.2f" $group [expr {$side eq "max" ? "setup" : "hold"}] \
+    $count $worst_flat $worst_model $worst_difference]
+}
+puts $out [format "%-16s %-5s %5s %12s %12s %12s" "reset arcs" delay outs "flat (ps)" "model (ps)" "worst diff"]
+foreach key [lsort [dict keys $arc_groups]] {
+  lassign $key reset side
+  lassign [dict get $arc_groups $key] worst_flat worst_model worst_difference count
+  puts $out [format "%-16s %-5s %5d %12.2f %12.2f %+12.2f" $reset [expr {$side eq "max" ? "late" : "early"}] \
     $count $worst_flat $worst_model $worst_difference]
 }
 puts $out "Not compared: [join [lmap {port reason} $excluded { string cat "$port ($reason)" }] {, }]"
@@ -158,7 +225,8 @@ foreach failure [lrange $failures 0 19] {
   puts "  $failure"
 }
 if {[llength $failures]} {
-  puts "FAIL handoff-liberty-check $::env(CHECK_CORNER): [llength $failures] port slacks differ by more than the tolerance"
+  puts "FAIL handoff-liberty-check $::env(CHECK_CORNER): [expr {[llength $failures] - $arc_failures}] port slacks\
+    and $arc_failures reset arcs differ by more than the tolerance"
   exit 1
 }
-puts "PASS handoff-liberty-check $::env(CHECK_CORNER): $compared port slacks within $tolerance ps"
+puts "PASS handoff-liberty-check $::env(CHECK_CORNER): $compared port slacks and $arcs_compared reset arcs within $tolerance ps"
