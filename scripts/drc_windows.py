@@ -37,6 +37,12 @@ def fail(message):
     sys.exit(f"drc_windows.py: {message}")
 
 
+class ClipError(Exception):
+    """A clip that the script cannot place, raised in a worker so that the
+    pool hands it back to the parent: an exit there would leave the pool
+    waiting for a result that never comes."""
+
+
 def window_cell(path, pitch, count):
     """The window's grid cell, or None for a clip with no drawn shape.
 
@@ -69,7 +75,7 @@ def window_cell(path, pitch, count):
     reach = reach.cumsum(axis=0).cumsum(axis=1)[:count, :count]
     most = int(reach.max())
     if most < SHARE * shapes:
-        fail(f"{path}: no window is reached by {SHARE:.0%} of its {shapes} shapes (at most {most})")
+        raise ClipError(f"{path}: no window is reached by {SHARE:.0%} of its {shapes} shapes (at most {most})")
     cells = [tuple(int(value) for value in cell) for cell in numpy.argwhere(reach == most)]
     if len(cells) > 1:
         return AMBIGUOUS
@@ -108,7 +114,10 @@ def main():
         empty = 0
         unknown = 0
         with multiprocessing.Pool(JOBS) as pool:
-            found = pool.starmap(window_cell, [(clip, pitch, count) for clip in clips])
+            try:
+                found = pool.starmap(window_cell, [(clip, pitch, count) for clip in clips])
+            except ClipError as error:
+                fail(str(error))
         for clip, cell in zip(clips, found):
             if cell is None:
                 empty += 1
