@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice against the requirements before design work. Each
 finding below holds a failing case, its severity, the fix taken into the
 specification, and the bench run or layout run that covers it. Bench runs are
-named by their ``+test`` argument.
+named by their ``+test`` argument. Rows D1 to D5 are the findings on the
+plan of the four-lane derivative rdoq4, and rows C1 to C5 those on the plan
+of its closure.
 
 .. list-table::
    :header-rows: 1
@@ -361,4 +363,50 @@ at TT on sign-off's workload.
        other lane of a copy.
      - ``make stall-bench`` and ``make stall-bench-selftest`` in both
        configurations
-
+   * - C1
+     - The reset bound counts the clock's mean arrival at the launch and not
+       at the capture, so ``rst_n`` to ``dec_valid`` is held to about 150 ps
+       from pin to port where one period less the 550 ps budget gives
+       450 ps, and the interface promised no transfer at any edge where an
+       asynchronous pin is low.
+     - medium
+     - The specification states the bound (a fall one period before an
+       edge stops transfers from that edge on) and the pin-to-port figures;
+       the interface says so; rdoq4 times ``rst_n`` from the clock's edge
+       (``RESET_BOUND_AT_EDGE``); rdoq keeps the stricter reading until its
+       next rebuild.
+     - the path report before and after and the reset class of
+       ``make path-classes CONFIG=rdoq4`` in ``runs/rdoq4_closure.rst``
+   * - C2
+     - Closure fixes in shared files (constraints, floorplan and macro
+       steps, flow settings) would move rdoq, whose hashes were to be
+       compared only in the release run.
+     - high
+     - Every change sits under a setting that only rdoq4 gives; rdoq is
+       rebuilt from scratch and compared after the shared files change.
+     - rdoq's netlist and final DEF sha256 against release 1.2's before the
+       record run (``runs/rdoq4_closure.rst``) and in the release run
+   * - C3
+     - The hashes were reproduced at ``THREADS=8`` only, and a release run at
+       another count might not give them.
+     - medium
+     - Each configuration's release runs at its recorded thread count, on
+       cores given by affinity or one after the other.
+     - the thread counts and hashes of the release record; rdoq4's closure
+       layout came out the same at six and eight threads
+   * - C4
+     - One DRC window table serves both configurations, and rdoq4's draws
+       would overwrite release 1.2's.
+     - low
+     - rdoq4 draws into its own build folder (``make drc-draws``) and
+       writes its own table and the list of the L's windows that no draw
+       reached.
+     - ``runs/drc_windows.tsv`` unchanged; ``runs/rdoq4_drc_windows.tsv``
+       and ``runs/rdoq4_drc_undrawn.tsv``
+   * - C5
+     - ``rebuilt`` matches a pattern's files by name, so rdoq4's committed
+       views, named ``rdoq4_*``, would not pair with the built ``rdoq_*``.
+     - medium
+     - One ``rebuilt`` entry a view in ``signoff/rdoq4.toml``.
+     - ``signoff run signoff/rdoq4.toml --only rebuilt`` (8 of 8) before the
+       record run

@@ -15,12 +15,62 @@ Four-lane derivative
 --------------------
 
 rdoq4 is the same RTL built with four lanes and 20 macros in an L of its
-own, the 255.96 um bounding square less its north-east quarter. It has had
-its first full pass and is not signed off (``runs/rdoq4_first_full_pass.rst``),
-so it has no hand-off views yet, and the rest of these notes are release
-1.2's unless rdoq4 is named. Its ports are release 1.2's with two
-differences: ``res_tx_type`` is 16 bits, four for each lane, and
+own, the 255.96 um bounding square less its north-east quarter. Its closure
+layout passed a whole sign-off run with ``--record``
+(``runs/rdoq4_closure.rst``); it has no release yet, and the rest of these
+notes are release 1.2's unless rdoq4 is named. Its ports are release 1.2's
+with two differences: ``res_tx_type`` is 16 bits, four for each lane, and
 ``scan_in`` and ``scan_out`` are 80 bits.
+
+``make handoff CONFIG=rdoq4`` writes the same views as rdoq's into
+``build/rdoq4/handoff``, under the same file names; the committed ones take
+rdoq4's names (``views/rdoq4.lef``, ``views/rdoq4_SS_max.lib`` and the
+other five models, ``views/rdoq4_macro_clock.txt``). From the closure
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - rdoq (release 1.2)
+     - rdoq4 (closure)
+   * - routed database, DEF and GDS
+     - 253.3, 152.2 and 164.5 MB
+     - 331.6, 201.2 and 218.0 MB
+   * - netlist with scan
+     - 14.8 MB
+     - 19.5 MB
+   * - abstract
+     - 98 kB
+     - 106 kB
+   * - timing, a late and an early model a corner
+     - 1.0 MB each
+     - 1.1 MB each
+   * - parasitics, one file a corner
+     - 206.1 MB each
+     - 275.0 MB each
+   * - constraints, one file a mode
+     - 0.2 MB each
+     - 0.2 MB each
+   * - macro clock arrivals against their flops
+     - 4 kB, 23 macro clock pins
+     - 5 kB, 28 macro clock pins
+
+rdoq4's abstract gives the L's corners (0, 0), (255.96, 0), (255.96,
+127.98), (127.98, 127.98), (127.98, 255.96) and (0, 255.96) um in its
+header, and its pins keep rdoq's edges, layers and order: 200 on the north
+edge of the west leg (M5 and M7, the 32 further scan pins among them), 142
+on the west edge (M4 and M6), 67 on the south edge under the corner square
+(M5 and M7), and the coefficients on the notch's west edge at x = 127.98 um
+(42, M4 and M6) and south edge at y = 127.98 um (41, M5 and M7), with 68 M9
+straps each for VDD and VSS. ``make pin-trial CONFIG=rdoq4`` routed a small
+top to every coefficient pin and both ends of every other interface with no
+overflow, marker or open. Its hand-off SDC counts ``rst_n``'s delay from
+the clock's edge at the pin (the specification's Timing section, Reset
+bound), and its models' port slacks matched the flat netlist and SPEF
+within 0.5 ps at SS, TT and FF over 818 port slacks and 8 reset arcs a
+corner, in the record run. Its power is
+in the Power section below.
 
 Both configurations keep the top module and cell name ``rdoq``, because one
 RTL module serves both, with only the lane count set apart. A chip therefore
@@ -107,12 +157,16 @@ inputs finds them pessimistic by the block's insertion delay.
 ``make handoff-liberty-check`` times both models of each corner in a small
 top with the hand-off SDC, and compares every port's setup and hold slack
 with the flat netlist and SPEF at the same corner, both with derates. It
-fails above 0.5 ps. The resets' paths to the valid outputs are left out on
-both sides, because under their bound the timer takes the output delay
-without its reference register's arrival, which a top that holds the SDC's
-delays as numbers cannot do. In the release 1.2 record run every port slack
-was within the check's 0.5 ps at SS, TT and FF, over 778 port slacks a
-corner.
+fails above 0.5 ps. The resets' paths to the valid outputs are left out of
+the slack comparison on both sides, because under their bound the timer
+takes the output delay without its reference register's arrival, which a
+top that holds the SDC's delays as numbers cannot do. Their arcs are
+compared instead: each reset's latest and earliest delay from its pin to
+every output that it reaches, through the models against the flat netlist,
+within the same 0.5 ps, so that a top applies its own reading of the bound
+to delays that match the block's. In the release 1.2 record run every port
+slack was within the check's 0.5 ps at SS, TT and FF, over 778 port slacks a
+corner; that run's check did not yet compare the reset arcs.
 
 The flat timing takes the reference register's late clock arrival for
 ``-max`` port delays and its early arrival for ``-min`` ones, at outputs
@@ -320,46 +374,57 @@ sessions at TT and at SS, 0.63 V, 100 C. Figures in mW:
    * - Figure
      - rdoq, workload
      - rdoq, window
+     - rdoq4, workload
      - rdoq4, window
    * - Window
      - whole run
      - 21,232.75 to 23,884.75 ns
+     - whole run
      - 21,236.75 to 23,888.75 ns
    * - Total at TT
      - 53.3
      - 103.3
-     - 129.0
+     - 62.2
+     - 128.3
    * - Macros at TT (locked figures and views)
      - 45.5
      - 72.2
-     - 87.7
+     - 52.3
+     - 87.6
    * - Standard cells at TT
      - 7.8
      - 31.0
-     - 41.3
+     - 10.0
+     - 40.6
    * - Leakage at TT
      - 2.46
      - 2.41
-     - 2.93
+     - 2.95
+     - 2.88
    * - Total at SS 100 C
      - 53.6
      - 98.8
-     - 123.7
+     - 62.7
+     - 122.9
    * - Leakage at SS 100 C
      - 4.08
      - 3.70
-     - 4.97
+     - 5.15
+     - 4.69
    * - Static drop, VDD / VSS
      - 0.68% / 0.55%
      - 1.10% / 1.19%
-     - 1.14% / 1.08%
+     - 1.02% / 0.76%
+     - 1.14% / 1.14%
 
 The drop at the window's power is sign-off's own check run on that
 window's activity, not a scaled figure: the window's extra power lies in
 other places than the workload's, and scaling the workload's drop by the
 power ratio would give 1.31% and 1.07% for rdoq. At the sustained rate the
 pipe's grid must keep its own drop within 1.90% (VDD) and 1.81% (VSS) for
-rdoq, and 1.86% and 1.92% for rdoq4. The window is one seed of dense 8x8
+rdoq, and 1.86% and 1.86% for rdoq4. The window is one seed of dense 8x8
 blocks with the ring idle, its activity comes from a zero-delay simulation,
 so glitches are left out, and the locked macro figures do not follow
-activity. rdoq4's figures are from its first pass.
+activity. rdoq4's figures are from its closure layout: the workload's from
+its record run (``make power-report CONFIG=rdoq4`` for the split and SS),
+the window's from ``make pipe-power CONFIG=rdoq4`` on the same layout.

@@ -222,6 +222,29 @@ draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
      - 151,087
      - 21,338
      - ``rdoq4_first_full_pass.rst``
+   * - rdoq4 global route attempts on the pin-face stack (channel, density,
+       padding)
+     - ``fa8c01a``
+     - global route
+     - not reported
+     - not reported
+     - not reached
+     - 5, then 1 in five attempts, then 0
+     - not reached
+     - not reported
+     - not reported
+     - ``rdoq4_closure.rst``
+   * - rdoq4 closure, record run
+     - ``f59a16c``
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +18.1 (SS); 0 placed
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 (136 windows; seven further draws)
+     - 150,268
+     - 20,770
+     - ``rdoq4_closure.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

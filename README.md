@@ -28,8 +28,21 @@ project's own checks in it passed (`runs/release_1.2.rst`). Power at
 sign-off's workload fell from 114.1 to 53.3 mW, the standard cells' share
 from 10.96 to 7.84 mW (-28.5%), and leakage at SS 100 C from 4.60 to
 4.08 mW. Release 1.1 (`51abc03`, `runs/release_1.1.rst`) and release 1.0
-(`875840e`, `runs/release_1.0.rst`) signed off the layout before it. The
-RTL is frozen: a change needs a reason from a report, a review finding or a
+(`875840e`, `runs/release_1.0.rst`) signed off the layout before it.
+
+**Release 1.3: pending.** It is to hold both configurations at commit
+`3d37843`: `rdoq` unchanged from release 1.2, and the four-lane `rdoq4`,
+whose closure layout passed a whole sign-off run with `--record`
+(**SIGNOFF PASS**, 29 checks passed and nothing pending; `make signoff
+CONFIG=rdoq4 SIGNOFF_ARGS=--record THREADS=8` on `f59a16c`, which rebuilt
+every stage from an empty folder) and every own part of `make signoff`
+(`runs/rdoq4_closure.rst`). `rdoq`'s release run from a clean
+checkout of `3d37843` at eight threads gave **SIGNOFF PASS** with
+`--release` and rebuilt release 1.2's netlist and final DEF
+(`runs/release_1.3.rst`); `rdoq4`'s release run has not been run yet, so
+release 1.3 is not complete.
+
+The RTL is frozen: a change needs a reason from a report, a review finding or a
 failing test. The clock gates came from the power report
 (`runs/power_baseline.rst`, commit `d761d2e`). The outline is the frozen
 231.12 um bounding square of the L (53,416.5 um2, the die-area goal).
@@ -42,33 +55,31 @@ One RTL builds two configurations, chosen by `CONFIG` on every make target
 | Configuration | Lanes, macros | Outline | Sign-off | Status |
 |---|---|---|---|---|
 | `rdoq` (default) | 3, 17 | 231.12 um square less its north-east quarter | `signoff/rdoq.toml` | release 1.2, signed off at `e16a329` |
-| `rdoq4` | 4, 20 | 255.96 um square less its north-east quarter | `signoff/rdoq4.toml` | first full pass, not signed off |
+| `rdoq4` | 4, 20 | 255.96 um square less its north-east quarter | `signoff/rdoq4.toml` | closure layout SIGNOFF PASS in its record run (`f59a16c`); release 1.3 run pending |
 
 `rdoq` is still release 1.2, not only equivalent to it. Rebuilt from
-scratch in a separate folder on the files of `fa8c01a`, it gives release
-1.2's netlist (sha256 `486bb76c...`) and final DEF (`1906869b...`), and
-sign-off's `rebuilt` check passes on the views built from it, equal byte
-for byte to the committed ones. Settings fitted on `rdoq4` live in its own
+scratch in a separate folder on the files of `fa8c01a`, of `4ce5219` and
+of `f59a16c` (after the last change to a shared file of the layout), it
+gives release 1.2's netlist (sha256 `486bb76c...`) and final DEF
+(`1906869b...`), and sign-off's `rebuilt` check passes on the views built
+from it, equal byte for byte to the committed ones. Settings fitted on `rdoq4` live in its own
 files (`mk/config_rdoq4.mk`, `flow/rdoq4.mk`), and its views take their own
 names.
 
-**rdoq4: first full pass** (layout of `fa8c01a`,
-`runs/rdoq4_first_full_pass.rst`). The four-lane netlist has 135,860 cells
-(`runs/rdoq4_trial_synthesis.rst`), under sign-off's ceiling of 150,000.
-The layout routed with an empty router marker report, and the whole
-sign-off run on it passed 28 checks and failed only `record`, which
-needs rdoq4's first rows in `runs/signoff.csv` (**SIGNOFF FAIL**). At SS setup is +6.7 ps (the reset bound
-from `rst_n` to `dec_valid`) and hold +19.4 ps, at FF hold +10.0 ps; the
-clock tree reaches 317.8 ps of insertion with 29.2 ps of skew over the
-flops and the 28 macro clock pins; static drop is 0.68% and 0.59%. The
-locked bench passes all twelve runs at four lanes, at 68 cycles a block
-and 108 cycles of latency. Open for its closure: one gcell edge over the
-adjusted capacity at global route (with free tracks, accepted for this
-configuration only), placed WNS of -62.5 ps, reset bounds with 6.7 and
-11.9 ps, a setup margin that the correlation puts at 9 ps, mutant
-survivor 97 (the kernel gate held open; the gate bench, an extra bench of
-rdoq4's configuration, catches it, which a release does not count), the
-record rows, and the outline's freeze as a locked goal.
+**rdoq4: closure** (`runs/rdoq4_closure.rst`; first pass in
+`runs/rdoq4_first_full_pass.rst`). In the first pass's outline, now a
+locked goal (die area at most 65,515.6 um2), and with its pin edges and
+order, the closure layout routes with no global-route overflow and an
+empty marker report, and signs off at every target below. What changed,
+all under settings that only `rdoq4` gives (`flow/rdoq4.mk`,
+`mk/config_rdoq4.mk`, `signoff/rdoq4.toml`): the straddling stack stands on
+its pin face, the bank channel is 4 um wider, global placement pads each
+cell by a site and packs less densely, placement ends with a setup repair,
+the setup margin is 9 ps, and `rst_n` is timed from the clock's edge at
+the pin (the specification's Timing section, Reset bound), which moved
+`rst_n` to `dec_valid` from +6.7 to +178.8 ps. `rdoq` keeps the stricter
+reading of that bound, which counts the clock's mean arrival at the launch
+too and which release 1.2 meets, until its next rebuild.
 
 ## Targets and results
 
@@ -107,6 +118,46 @@ and none misses. The flop skew rose from 30.6 to 46.1 ps (sign-off) with the
 gated macro clocks, and the residual inputs' hold slack at FF fell to
 +8.6 ps. The hold margin of the flow covers the largest optimism seen on
 this layout by 0.7 ps. `runs/release_1.2.rst` lists the rest.
+
+### rdoq4
+
+Routed figures come from rdoq4's record run (`make signoff CONFIG=rdoq4
+SIGNOFF_ARGS=--record THREADS=8` on `f59a16c`, `runs/rdoq4_closure.rst`)
+at SS, 0.63 V, 100 C with 5% OCV, hold also at TT and FF; placed figures
+from the same build's placement stage.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +18.1 ps at SS (+209.9 TT, +261.4 FF), TNS 0 | sign-off, routed |
+| Hold | uncertainty 8 ps, SS, TT and FF | +3.4 ps at FF, +14.6 at TT, +26.3 at SS, TNS 0 | sign-off, routed |
+| Placement | WNS within about 5% of the period at SS before the tree | WNS 0, TNS 0 in sign-off's reading (scan flops, clock gates, OCV, uncertainty) | `make place`, `place-classes` |
+| Global route | no overflow | none; router markers 0 | route step |
+| Reset bound | `rst_n` to `dec_valid` within 450 ps of the pin (specification, Reset bound) | 271.2 ps, slack +178.8 ps at SS | sign-off; `make path-classes` |
+| Clock skew | at most 80 ps over flops and the 28 macro clock pins, SS and FF | 41.0 ps SS, 27.8 ps FF (clock judge); 31.8 ps (sign-off) | clock judge on sign-off's parasitics |
+| Insertion delay | at most 350 ps, SS and FF | 320.8 ps at SS, 210.1 ps at FF | clock judge |
+| Port registers | within 50 ps of the clock's mean | 15.9 ps SS, 11.6 ps FF (clock judge); 18.6 ps (sign-off) | clock judge, sign-off |
+| Hold buffers | under 10% of cell area | 2.41% (6,254 cells) | clock judge |
+| SLVT share | at most 32% of cells | 15.1% | clock judge |
+| Static IR drop | at most 3% a rail, on sign-off's workload and on the pipe window | workload 1.02% VDD, 0.76% VSS at 62.2 mW; pipe window 1.14% VDD, 1.14% VSS at 128.3 mW | sign-off; `make pipe-power` |
+| Sustained rate | at most 72 cycles per 8x8 block | 68 | sign-off bench |
+| Latency | at most 120 cycles | 108 | sign-off bench |
+| Die area (goal) | at most 65,515.6 um2 | 65,515.5 um2 | sign-off goals |
+| Scan chains | at most 300 flops, all shifting clean on the final netlist | 80 chains, 19,744 flops, at most 263 a chain, all 80 shift clean | `make scan-shift`, `check-floorplan-final` |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | sign-off coverage |
+| Mutants | sign-off's bars (85% all, 70% control) | 30 of 30; control 19 of 20 by the design's own bench, which a release counts (20 of 20 with the gate bench) | sign-off mutants |
+| Cells | sign-off's ceiling of 150,000 (plan: 100,000, an estimate) | 135,860 synthesized; 150,268 placed | sign-off size and placement |
+| DRC | no marker beyond a stock block's | 0 in the record run; 0 on each of nine further draws, which together covered 415 of the L's 507 windows (92 never drawn, listed in `runs/rdoq4_drc_undrawn.tsv`); router markers 0 | sign-off drc, `signoff run --only drc --seed N` |
+
+**Open for rdoq4.** Its release run. 92 of the L's 507 DRC windows were in no draw, so sign-off's DRC has not checked them (`runs/rdoq4_drc_undrawn.tsv`; 14 on the west edge, 6 on the south edge and 6 on the notch's west edge among them); the router's marker report over the whole die is empty. The hold margin
+of 13 ps does not cover the largest hold optimism found on this layout:
+18.1 ps at FF on a scan input behind the front end's gated clock branch,
+which the correlation script's endpoint statistic left out (it passed
+sign-off at +3.4 ps); the margin, or the clock wire estimate, and the
+script follow it before the next rebuild. The static drop on the workload
+rose from 0.68% to 1.02% of VDD against the first pass, unexplained. The
+hand-off Liberty check compares the resets' paths to the outputs by their
+arcs, not by slack. Mutant survivor 97 (the kernel's clock gate held open)
+is caught only by the gate bench.
 
 ## Hand-off views
 
@@ -153,10 +204,12 @@ clock-gate bench, the bench of the other clock gates
 (`make clock-gate-bench`) and the rate-bank stall bench
 (`make stall-bench`), each with its self-test, all for `rdoq`. For `rdoq4`
 it runs sign-off's lock, design and bench checks and the stall bench with
-its self-test (`make ci-rdoq4`). It took 10 minutes on 15 cores on a
-clean clone of `03dc2dd`.
+its self-test (`make ci-rdoq4`). It took 12 minutes on seven cores (CPU
+affinity) on a clean clone of `29fe98f` with an empty `HOME`.
 
-`make signoff` runs outside CI, in about 100 minutes on 15 cores: it
+`make signoff` runs outside CI, in about 100 minutes on seven cores for
+`rdoq` (103 minutes in the release run of `3d37843`) and about four hours
+for `rdoq4` at sign-off's two jobs (its record run, beside DRC draws): it
 rebuilds every stage to the GDS and the hand-off views, and then runs every
 part even after a failure: the shift simulation through every chain of the
 final netlist, the four-state bench runs, both clock-gate benches with their
