@@ -35,6 +35,12 @@ extraction, grouped into clock nets (``USE CLOCK``), hold-buffer nets (any net
 on a ``hold*`` instance) and all other signal nets. It also lists the worst
 slack at each corner and the spread of slack differences over the 500
 endpoints with the least slack in the extraction, and fits per-layer values.
+Since rdoq4's closure, the extraction's session runs first and the
+estimates' session times each of those 500 endpoints by name, so that an
+endpoint that an estimate times better than its own worst 3,000 is still
+compared; the table counts such endpoints as ``unlisted``. The tables of
+rdoq's earlier trials below came from the older script, which left those
+endpoints out.
 The fit is a least-squares solution of each net's extracted capacitance, and
 of its extracted resistance less its cuts at sign-off's cut values, against
 its routed length on M2 to M7 read from the final DEF. Nets on the clock
@@ -44,7 +50,9 @@ carries the detour and layer mix of routed nets. The report lands in
 ``$(BUILD_DIR)/rc_compare/rc_compare.txt``.
 
 ``make rc-compare-selftest`` must see the script fail on a copy of the
-extraction with every tenth line of its name map dropped. It did on the
+extraction with every tenth line of its name map dropped, and on a copy of
+the estimates without the placement estimate's slack at the extraction's
+worst hold endpoint at FF (both refused on rdoq4's closure layout). It did on the
 reference copy and on trial ``rc2``. The script also fails on a missing input,
 on too few matched nets or endpoints, on a non-positive fitted value, and on
 an estimate SPEF whose instance numbering does not match the database.

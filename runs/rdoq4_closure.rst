@@ -312,10 +312,29 @@ rebuild may take it to 6 ps.
 Hold is another matter. The estimate's worst hold slack at FF was
 +13.0 ps, the flow's margin met exactly, and sign-off's is +3.4 ps, on
 another endpoint: ``u_front.step_qidx[7]``'s scan input, fed from lane 0's
-``rate_m[15]``. The table's 6.7 ps misses it, because the script matches
+``rate_m[15]``. The table's 6.7 ps misses it, because the script then matched
 the 500 worst extracted endpoints only against the estimate's own worst
 3,000 endpoints a path group, and 74 of those 500, this one among them,
-were not in that list; they leave the statistic without a word. A session
+were not in that list; they left the statistic without a word. The
+script now times the estimate at each of the extraction's 500 worst
+endpoints by name, fails if one has no estimate (its self-test drops the
+worst hold endpoint from a copy and sees the run refused), and counts the
+endpoints that the estimate's own list leaves out. Run again on the same
+databases and sign-off output, after the record run:
+
+.. code-block:: text
+
+    CRITICAL ENDPOINTS (estimate less extraction over the 500 worst extracted endpoints, ps;
+    the estimate timed at each of them by name; 'unlisted': not among the estimate's own worst endpoints)
+    estimate        check       nets unlisted  median      p5     p95     p99     max  worst endpoint
+    placement       setup SS     500        0   -11.3   -19.7    -3.0    -1.7     1.9  gen_lane[2]...walk_index[4]/D
+    placement       hold FF      500       33     1.2     0.1     7.3    12.3    21.2  u_front.step_qidx[6]/SI
+    global_routing  setup SS     500        0    -7.4   -12.8     1.4     5.5     5.9  gen_lane[1]...rate_error_m[15]/D
+    global_routing  hold FF      500       74     0.9    -0.1     9.7    14.5    18.1  u_front.step_qidx[7]/SI
+
+(names shortened here). The global route's hold optimism at FF now reads
+18.1 ps at its worst and 14.5 ps at the 99th percentile, both above the
+13 ps margin; setup is unchanged. A session
 of our own on the global route's database and estimate
 (``estimate_parasitics -global_routing``, the flow's RC values, outside
 make) gave those endpoints at FF:
@@ -352,8 +371,7 @@ optimism on this layout reaches 18.1 ps on a gated clock branch, more than
 the 13 ps hold margin; sign-off passes with +3.4 ps because the endpoint
 had 21.6 ps at global route. This is open: the hold margin, or the clock
 wire estimate of the gated branches, has to follow it before rdoq4's next
-rebuild, and ``scripts/rc_compare.py`` has to count the endpoints that the
-estimate's list leaves out rather than drop them.
+rebuild.
 
 Sign-off
 --------
@@ -669,10 +687,10 @@ Open
   checked by sign-off's DRC (``runs/rdoq4_drc_undrawn.tsv``); the router's
   own marker report over the whole die is empty.
 - Hold optimism: up to 18.1 ps at FF on the front end's gated clock branch,
-  more than the 13 ps hold margin (see `Correlation and margins`_), and
-  ``scripts/rc_compare.py`` drops the endpoints that the estimate's list
-  leaves out (74 of the 500 worst at FF) without saying so. Sign-off passes
-  with +3.4 ps at FF.
+  more than the 13 ps hold margin (see `Correlation and margins`_); the
+  correlation script's endpoint table now shows it (18.1 ps at its worst,
+  14.5 ps at the 99th percentile of the 500 worst). Sign-off passes with
+  +3.4 ps at FF.
 - The setup margin could follow the measured 5.9 ps of setup optimism at
   the next rebuild; it stays 9 ps on this layout.
 - Static drop on sign-off's workload rose from 0.68% to 1.02% of VDD against

@@ -11,6 +11,7 @@ import numpy
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CUT_OHMS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2, "V7": 8.2, "V8": 6.3}
 CLASSES = ["clock", "data", "hold"]
+WORST = 500  # the extraction's worst endpoints compared; rc_compare.tcl's MATCH_COUNT
 
 
 def fail(message):
@@ -301,19 +302,29 @@ def print_timing(estimates, extracted, report):
         print(f"{'sign-off':15} {slacks} {'':10} {figures[keys[4]] * 1e3:9.1f}  "
               "(its own reading; mean arrival midway between early and late)")
 
-    print("\nCRITICAL ENDPOINTS (estimate less extraction over the 500 worst extracted endpoints, ps)")
-    print(f"{'estimate':15} {'check':10} {'nets':>5} {'median':>7} {'p5':>7} {'p95':>7} {'p99':>7} {'max':>7}")
+    print(f"\nCRITICAL ENDPOINTS (estimate less extraction over the {WORST} worst extracted endpoints, ps;")
+    print("the estimate timed at each of them by name; 'unlisted': not among the estimate's own worst endpoints)")
+    print(f"{'estimate':15} {'check':10} {'nets':>5} {'unlisted':>8} {'median':>7} {'p5':>7} {'p95':>7} {'p99':>7} "
+          f"{'max':>7}  worst endpoint")
     for source in ("placement", "global_routing"):
         for corner, check, label in (("slow", "max", "setup SS"), ("fast", "min", "hold FF")):
-            estimate = read_endpoints(f"{estimates}/endpoints_{source}_{corner}_{check}.tsv")
+            listed = read_endpoints(f"{estimates}/endpoints_{source}_{corner}_{check}.tsv")
+            estimate = read_endpoints(f"{estimates}/matched_{source}_{corner}_{check}.tsv")
             truth = read_endpoints(f"{extracted}/endpoints_extracted_{corner}_{check}.tsv")
-            worst = sorted((name for name in truth if name in estimate), key=truth.get)[:500]
-            if len(worst) < 100:
-                fail(f"{source} {label}: only {len(worst)} endpoints in common")
-            spread = sorted(estimate[name] - truth[name] for name in worst)
-            count = len(spread)
-            print(f"{source:15} {label:10} {count:5d} {statistics.median(spread):7.1f} {spread[count // 20]:7.1f} "
-                  f"{spread[count * 95 // 100]:7.1f} {spread[count * 99 // 100]:7.1f} {spread[-1]:7.1f}")
+            if len(truth) < WORST:
+                fail(f"{label}: only {len(truth)} extracted endpoints")
+            worst = sorted(truth, key=truth.get)[:WORST]
+            missing = [name for name in worst if name not in estimate]
+            if missing:
+                fail(f"{source} {label}: {len(missing)} of the {WORST} worst extracted endpoints have no estimate "
+                     f"(first {missing[0]})")
+            unlisted = sum(1 for name in worst if name not in listed)
+            spread = sorted((estimate[name] - truth[name], name) for name in worst)
+            values = [value for value, _ in spread]
+            count = len(values)
+            print(f"{source:15} {label:10} {count:5d} {unlisted:8d} {statistics.median(values):7.1f} "
+                  f"{values[count // 20]:7.1f} {values[count * 95 // 100]:7.1f} {values[count * 99 // 100]:7.1f} "
+                  f"{values[-1]:7.1f}  {spread[-1][1]}")
 
 
 def read_rc(path):

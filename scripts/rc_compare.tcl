@@ -65,6 +65,52 @@ foreach inst [$block getInsts] {
 }
 close $names
 
+# MATCHED ENDPOINTS
+# Slack at every endpoint of the extraction's list up to its MATCH_COUNT-th
+# worst slack (ties included), found by its name, at one corner and check.
+set MATCH_COUNT 500
+proc write_matched {source corner check list file} {
+  set rows {}
+  set handle [open $list]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name slack
+    lappend rows [list $name $slack]
+  }
+  close $handle
+  set rows [lsort -real -index 1 $rows]
+  if {[llength $rows] < $::MATCH_COUNT} {
+    error "rc_compare: only [llength $rows] endpoints in $list"
+  }
+  set limit [lindex $rows [expr {$::MATCH_COUNT - 1}] 1]
+  set matched [open $file w]
+  foreach row $rows {
+    lassign $row name slack
+    if {$slack > $limit} {
+      break
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "rc_compare: endpoint $name of $list not found"
+    }
+    set worst {}
+    foreach path [find_timing_paths -to $pin -path_delay $check -corner $corner -group_path_count 1 \
+        -endpoint_path_count 1] {
+      set value [get_property $path slack]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+    if {$worst eq ""} {
+      error "rc_compare: no $check path at $corner to $name"
+    }
+    puts $matched [format "%s\t%.2f" $name $worst]
+  }
+  close $matched
+}
+
 # TIMING
 set summary [open $out/timing.tsv w]
 puts $summary "source\tcorner\tcheck\tslack_ps\tendpoint\tinsertion_ps\tmean_arrival_ps"
@@ -96,6 +142,16 @@ foreach source $sources {
       puts $endpoints [format "%s\t%.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
     close $endpoints
+  }
+
+  # The estimate's slack at each of the extraction's worst endpoints, which
+  # its own list can leave out: an endpoint that the estimate times better
+  # than its 3000th worst would otherwise drop out of the comparison unseen.
+  if {$source ne "extracted" && [info exists ::env(CMP_MATCH)]} {
+    foreach {corner check} {slow max fast min} {
+      write_matched $source $corner $check $::env(CMP_MATCH)/endpoints_extracted_${corner}_$check.tsv \
+        $out/matched_${source}_${corner}_$check.tsv
+    }
   }
 }
 close $summary

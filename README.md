@@ -150,10 +150,11 @@ from the same build's placement stage.
 
 **Open for rdoq4.** Its release run. 92 of the L's 507 DRC windows were in no draw, so sign-off's DRC has not checked them (`runs/rdoq4_drc_undrawn.tsv`; 14 on the west edge, 6 on the south edge and 6 on the notch's west edge among them); the router's marker report over the whole die is empty. The hold margin
 of 13 ps does not cover the largest hold optimism found on this layout:
-18.1 ps at FF on a scan input behind the front end's gated clock branch,
-which the correlation script's endpoint statistic left out (it passed
-sign-off at +3.4 ps); the margin, or the clock wire estimate, and the
-script follow it before the next rebuild. The static drop on the workload
+18.1 ps at FF on a scan input behind the front end's gated clock branch
+(it passed sign-off at +3.4 ps), which the correlation script's endpoint
+table left out until it timed the estimate at each extracted endpoint by
+name; the margin, or the clock wire estimate, follows it before the next
+rebuild. The static drop on the workload
 rose from 0.68% to 1.02% of VDD against the first pass, unexplained. The
 hand-off Liberty check compares the resets' paths to the outputs by their
 arcs, not by slack. Mutant survivor 97 (the kernel's clock gate held open)
