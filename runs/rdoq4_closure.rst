@@ -494,7 +494,15 @@ Clock figures are ``make clock-check CONFIG=rdoq4`` on sign-off's
 parasitics, which passed with its self-test. The static drop rose from
 0.68% to 1.02% of VDD at nearly the same power. Its worst point is a leaf
 clock buffer at (118.0, 41.9) um in the south leg; why it rose was not
-studied in this run, and it stays at a third of the 3% budget. The worst
+studied in this run, and it stays at a third of the 3% budget. Read
+afterwards from the record run's ``ir/VDD.voltage.csv``: the drop is local.
+The average over the 327,278 VDD terminals is 0.04 mV, 151 of them drop
+more than 3 mV (0.43%), and the three worst spots are short row ends against
+the lanes' register-file stacks, each holding a leaf clock buffer: the west
+face of lane 2's coefficient buffer at (118.0, 41.9) um (7.15 mV), and the
+east faces of lane 1's coefficient buffer and transpose buffer at (68.2,
+102.3) and (68.2, 141.8) um (6.9 and 6.4 mV). The first pass's voltage
+file was not kept, so the rise itself is not traced. The worst
 hold path at FF, +3.4 ps, ends on a scan flop's scan input, which sign-off
 times in the functional mode too; the worst at SS, +26.3 ps, is a data
 path in lane 2.
@@ -694,7 +702,9 @@ Open
 - The setup margin could follow the measured 5.9 ps of setup optimism at
   the next rebuild; it stays 9 ps on this layout.
 - Static drop on sign-off's workload rose from 0.68% to 1.02% of VDD against
-  the first pass at about the same power; the cause was not studied.
+  the first pass at about the same power. The worst points are leaf clock
+  buffers on short row ends against the lanes' register-file stacks (see
+  `Sign-off`_); the rise against the first pass is not traced.
 - The hand-off Liberty check compares the resets' paths to the outputs by
   their arcs, not by slack, for the reason given under `Reset bound`_.
 - Mutant survivor 97 (the kernel's clock gate held open while idle) changes

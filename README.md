@@ -155,7 +155,9 @@ of 13 ps does not cover the largest hold optimism found on this layout:
 table left out until it timed the estimate at each extracted endpoint by
 name; the margin, or the clock wire estimate, follows it before the next
 rebuild. The static drop on the workload
-rose from 0.68% to 1.02% of VDD against the first pass, unexplained. The
+rose from 0.68% to 1.02% of VDD against the first pass; its worst points
+are leaf clock buffers on short row ends against the lanes' register-file
+stacks, and the rise is not traced. The
 hand-off Liberty check compares the resets' paths to the outputs by their
 arcs, not by slack. Mutant survivor 97 (the kernel's clock gate held open)
 is caught only by the gate bench.
