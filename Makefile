@@ -300,7 +300,7 @@ DRC_RUNS ?= $(sort $(wildcard build/signoff/drc_seed*))
 DRC_TABLE := runs/drc_windows.tsv
 else
 DRC_DRAWS := $(WORK_HOME)/drc_draws
-DRC_RUNS ?= $(sort $(wildcard $(DRC_DRAWS)/seed*))
+DRC_RUNS ?= $(sort $(filter-out %.log,$(wildcard $(DRC_DRAWS)/seed*)))
 DRC_TABLE := runs/$(VIEW_NAME)_drc_windows.tsv
 DRC_UNDRAWN := runs/$(VIEW_NAME)_drc_undrawn.tsv
 endif

@@ -558,7 +558,8 @@ the L). Besides the record run's own draw (0 markers, 181,972 markers in
 same final GDS outside make, one folder each under rdoq4's build folder
 (``signoff run signoff/rdoq4.toml --only drc --seed N -j 3 --out
 build/rdoq4/drc_draws/seedN``), beside the record run and the rdoq release
-run (seeds 1 to 9, at three jobs each). ``make drc-windows CONFIG=rdoq4`` maps each draw's clips to windows and
+run (seeds 1 to 9, at three jobs each), and after the record, beside rdoq4's
+release run (seeds 10 to 15, at three jobs each, at lower priority). ``make drc-windows CONFIG=rdoq4`` maps each draw's clips to windows and
 writes rdoq4's own table, ``runs/rdoq4_drc_windows.tsv``, and the L's
 windows that no draw reached, ``runs/rdoq4_drc_undrawn.tsv``;
 ``runs/drc_windows.tsv``, release 1.2's, is unchanged.
@@ -626,16 +627,53 @@ windows that no draw reached, ``runs/rdoq4_drc_undrawn.tsv``;
      - 6
      - 415
      - 1,509
+   * - 10
+     - pass, 0 markers
+     - 134 of 136
+     - 12
+     - 427
+     - 1,441
+   * - 11
+     - pass, 0 markers
+     - 135 of 136
+     - 8
+     - 435
+     - 1,324
+   * - 12
+     - pass, 0 markers
+     - 133 of 136
+     - 4
+     - 439
+     - 1,321
+   * - 13
+     - pass, 0 markers
+     - 136 of 136
+     - 3
+     - 442
+     - 1,283
+   * - 14
+     - pass, 0 markers
+     - 135 of 136
+     - 3
+     - 445
+     - 1,288
+   * - 15
+     - pass, 0 markers
+     - 135 of 136
+     - 4
+     - 449
+     - 1,198
 
-Every draw passed with no marker. Together the nine seeds drew 415 of the
-676 windows, all of them in the L: 415 of its 507 windows, and 92 never
+Every draw passed with no marker. Together the 15 seeds drew 449 of the
+676 windows, all of them in the L: 449 of its 507 windows, and 58 never
 (``runs/rdoq4_drc_undrawn.tsv``). The draws reach the L's edges, unlike
-release 1.2's, but not all of them: 14 of the west edge's windows, 6 of
-the south edge's, 3 of the west leg's north edge, 5 of the south leg's east
-edge and 6 of the notch's west edge were never drawn, with 60 inside the
-L. Those 92 windows are not checked by sign-off's DRC; the router's own
-marker report over the whole die is empty. New windows fell from 89 to 6 a
-draw, so further seeds add little.
+release 1.2's, but not all of them: 8 of the west edge's windows, 2 of
+the south edge's, 1 of the west leg's north edge, 4 of the south leg's east
+edge and 5 of the notch's west edge were never drawn, with 38 inside the
+L. Those 58 windows are not checked by sign-off's DRC; the router's own
+marker report over the whole die is empty. After the ninth seed (92 never
+drawn, 14, 6, 3, 5 and 6 of them on those edges) new windows fell to 3 or
+4 a draw.
 
 The record run's default draw is not in the table: the script could not
 place one of its clips (window 135, 45 shapes, none of the grid's cells
@@ -691,7 +729,7 @@ Open
 
 - Release 1.3's release runs. rdoq4's has not been run; rdoq's passed
   (``runs/release_1.3.rst``).
-- DRC: 92 of the L's 507 windows were in no draw and are not
+- DRC: 58 of the L's 507 windows were in no draw of 15 and are not
   checked by sign-off's DRC (``runs/rdoq4_drc_undrawn.tsv``); the router's
   own marker report over the whole die is empty.
 - Hold optimism: up to 18.1 ps at FF on the front end's gated clock branch,

@@ -146,9 +146,9 @@ from the same build's placement stage.
 | Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | sign-off coverage |
 | Mutants | sign-off's bars (85% all, 70% control) | 30 of 30; control 19 of 20 by the design's own bench, which a release counts (20 of 20 with the gate bench) | sign-off mutants |
 | Cells | sign-off's ceiling of 150,000 (plan: 100,000, an estimate) | 135,860 synthesized; 150,268 placed | sign-off size and placement |
-| DRC | no marker beyond a stock block's | 0 in the record run; 0 on each of nine further draws, which together covered 415 of the L's 507 windows (92 never drawn, listed in `runs/rdoq4_drc_undrawn.tsv`); router markers 0 | sign-off drc, `signoff run --only drc --seed N` |
+| DRC | no marker beyond a stock block's | 0 in the record run; 0 on each of 15 further draws, which together covered 449 of the L's 507 windows (58 never drawn, listed in `runs/rdoq4_drc_undrawn.tsv`); router markers 0 | sign-off drc, `signoff run --only drc --seed N` |
 
-**Open for rdoq4.** Its release run. 92 of the L's 507 DRC windows were in no draw, so sign-off's DRC has not checked them (`runs/rdoq4_drc_undrawn.tsv`; 14 on the west edge, 6 on the south edge and 6 on the notch's west edge among them); the router's marker report over the whole die is empty. The hold margin
+**Open for rdoq4.** Its release run. 58 of the L's 507 DRC windows were in no draw of 15, so sign-off's DRC has not checked them (`runs/rdoq4_drc_undrawn.tsv`; 8 on the west edge, 2 on the south edge and 5 on the notch's west edge among them); the router's marker report over the whole die is empty. The hold margin
 of 13 ps does not cover the largest hold optimism found on this layout:
 18.1 ps at FF on a scan input behind the front end's gated clock branch
 (it passed sign-off at +3.4 ps), which the correlation script's endpoint
