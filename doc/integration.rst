@@ -17,8 +17,9 @@ Four-lane derivative
 rdoq4 is the same RTL built with four lanes and 20 macros in an L of its
 own, the 255.96 um bounding square less its north-east quarter. Its closure
 layout passed a whole sign-off run with ``--record``
-(``runs/rdoq4_closure.rst``); it has no release yet, and the rest of these
-notes are release 1.2's unless rdoq4 is named. Its ports are release 1.2's
+(``runs/rdoq4_closure.rst``) and is released in release 1.3 (commit
+``3d37843``, ``runs/release_1.3.rst``), beside rdoq unchanged from release
+1.2; the rest of these notes are release 1.2's unless rdoq4 is named. Its ports are release 1.2's
 with two differences: ``res_tx_type`` is 16 bits, four for each lane, and
 ``scan_in`` and ``scan_out`` are 80 bits.
 

@@ -241,10 +241,32 @@ draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
      - 0
      - +3.4 (FF)
      - 0
-     - 0 (136 windows; seven further draws)
+     - 0 (136 windows; 15 further draws)
      - 150,268
      - 20,770
      - ``rdoq4_closure.rst``
+   * - rdoq, release 1.3 run (clean checkout, ``--release``)
+     - ``3d37843``
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +17.6 (SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 (116 windows)
+     - 114,446
+     - 16,300
+     - ``release_1.3.rst``
+   * - rdoq4, release 1.3 run (clean checkout, ``--release``)
+     - ``3d37843``
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +18.1 (SS)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 (136 windows)
+     - 150,268
+     - 20,770
+     - ``release_1.3.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.

@@ -727,8 +727,6 @@ committed ones and passed as above.
 Open
 ----
 
-- Release 1.3's release runs. rdoq4's has not been run; rdoq's passed
-  (``runs/release_1.3.rst``).
 - DRC: 58 of the L's 507 windows were in no draw of 15 and are not
   checked by sign-off's DRC (``runs/rdoq4_drc_undrawn.tsv``); the router's
   own marker report over the whole die is empty.

@@ -15,7 +15,22 @@ The picture of the routed layout is drawn by `make picture doc-picture` from
 the final DEF of release 1.2 (`runs/release_1.2_notch.png` shows the inner
 corner, where the coefficient pins meet the notch edges).
 
-**Status: release 1.2** (commit `e16a329`). Release 1.2 is a new full
+**Status: release 1.3** (commit `3d37843`, `runs/release_1.3.rst`). It
+holds both configurations: `rdoq` unchanged from release 1.2, and the
+four-lane `rdoq4`. For each, `make signoff CONFIG=NAME THREADS=8
+SIGNOFF_ARGS=--release`, run from a clean checkout of that commit with the
+locked limits beside it and an empty build folder, rebuilt every stage to
+the GDS and the hand-off views and gave **SIGNOFF PASS** (30 checks passed,
+nothing pending, `record` 17 of 17, `rebuilt` 8 of 8), and every one of the
+project's own checks in it passed. `rdoq` rebuilt release 1.2's netlist
+(`486bb76c...`) and final DEF (`1906869b...`); `rdoq4` rebuilt its record
+run's (`c9addf0f...`, `7db727e5...`; record run `make signoff CONFIG=rdoq4
+SIGNOFF_ARGS=--record THREADS=8` on `f59a16c`, `runs/rdoq4_closure.rst`).
+Later commits change records, documents, the DRC window and correlation
+scripts and the make rule that lists the DRC draws, none of them a step of
+the layout or of `make signoff`.
+
+**Release 1.2** (commit `e16a329`). Release 1.2 is a new full
 layout for less power, in the same outline and with the same function,
 clock, pin edges, pin order and macro placement as release 1.1: every macro
 clock pin and twelve register groups run behind clock gates, the tree step
@@ -30,18 +45,6 @@ from 10.96 to 7.84 mW (-28.5%), and leakage at SS 100 C from 4.60 to
 4.08 mW. Release 1.1 (`51abc03`, `runs/release_1.1.rst`) and release 1.0
 (`875840e`, `runs/release_1.0.rst`) signed off the layout before it.
 
-**Release 1.3: pending.** It is to hold both configurations at commit
-`3d37843`: `rdoq` unchanged from release 1.2, and the four-lane `rdoq4`,
-whose closure layout passed a whole sign-off run with `--record`
-(**SIGNOFF PASS**, 29 checks passed and nothing pending; `make signoff
-CONFIG=rdoq4 SIGNOFF_ARGS=--record THREADS=8` on `f59a16c`, which rebuilt
-every stage from an empty folder) and every own part of `make signoff`
-(`runs/rdoq4_closure.rst`). `rdoq`'s release run from a clean
-checkout of `3d37843` at eight threads gave **SIGNOFF PASS** with
-`--release` and rebuilt release 1.2's netlist and final DEF
-(`runs/release_1.3.rst`); `rdoq4`'s release run has not been run yet, so
-release 1.3 is not complete.
-
 The RTL is frozen: a change needs a reason from a report, a review finding or a
 failing test. The clock gates came from the power report
 (`runs/power_baseline.rst`, commit `d761d2e`). The outline is the frozen
@@ -54,8 +57,8 @@ One RTL builds two configurations, chosen by `CONFIG` on every make target
 
 | Configuration | Lanes, macros | Outline | Sign-off | Status |
 |---|---|---|---|---|
-| `rdoq` (default) | 3, 17 | 231.12 um square less its north-east quarter | `signoff/rdoq.toml` | release 1.2, signed off at `e16a329` |
-| `rdoq4` | 4, 20 | 255.96 um square less its north-east quarter | `signoff/rdoq4.toml` | closure layout SIGNOFF PASS in its record run (`f59a16c`); release 1.3 run pending |
+| `rdoq` (default) | 3, 17 | 231.12 um square less its north-east quarter | `signoff/rdoq.toml` | release 1.2, signed off at `e16a329` and again in release 1.3 at `3d37843` |
+| `rdoq4` | 4, 20 | 255.96 um square less its north-east quarter | `signoff/rdoq4.toml` | release 1.3, signed off at `3d37843` |
 
 `rdoq` is still release 1.2, not only equivalent to it. Rebuilt from
 scratch in a separate folder on the files of `fa8c01a`, of `4ce5219` and
@@ -148,7 +151,7 @@ from the same build's placement stage.
 | Cells | sign-off's ceiling of 150,000 (plan: 100,000, an estimate) | 135,860 synthesized; 150,268 placed | sign-off size and placement |
 | DRC | no marker beyond a stock block's | 0 in the record run; 0 on each of 15 further draws, which together covered 449 of the L's 507 windows (58 never drawn, listed in `runs/rdoq4_drc_undrawn.tsv`); router markers 0 | sign-off drc, `signoff run --only drc --seed N` |
 
-**Open for rdoq4.** Its release run. 58 of the L's 507 DRC windows were in no draw of 15, so sign-off's DRC has not checked them (`runs/rdoq4_drc_undrawn.tsv`; 8 on the west edge, 2 on the south edge and 5 on the notch's west edge among them); the router's marker report over the whole die is empty. The hold margin
+**Open for rdoq4.** 58 of the L's 507 DRC windows were in no draw of 15, so sign-off's DRC has not checked them (`runs/rdoq4_drc_undrawn.tsv`; 8 on the west edge, 2 on the south edge and 5 on the notch's west edge among them); the router's marker report over the whole die is empty. The hold margin
 of 13 ps does not cover the largest hold optimism found on this layout:
 18.1 ps at FF on a scan input behind the front end's gated clock branch
 (it passed sign-off at +3.4 ps), which the correlation script's endpoint
@@ -211,8 +214,9 @@ its self-test (`make ci-rdoq4`). It took 12 minutes on seven cores (CPU
 affinity) on a clean clone of `29fe98f` with an empty `HOME`.
 
 `make signoff` runs outside CI, in about 100 minutes on seven cores for
-`rdoq` (103 minutes in the release run of `3d37843`) and about four hours
-for `rdoq4` at sign-off's two jobs (its record run, beside DRC draws): it
+`rdoq` (103 minutes in the release run of `3d37843`) and three to four hours
+for `rdoq4` at sign-off's two jobs (192 minutes in its release run of
+`3d37843`, beside DRC draws): it
 rebuilds every stage to the GDS and the hand-off views, and then runs every
 part even after a failure: the shift simulation through every chain of the
 final netlist, the four-state bench runs, both clock-gate benches with their
