@@ -107,7 +107,7 @@ drop 1.02% of VDD, 150,268 placed cells, 68 cycles a block and 108 of
 latency, mutants 100% and control mutants 95% (19 of 20 by the design's own
 bench, which a release counts; survivor 97 is caught only by the gate
 bench), as in the record run. Since the final DEF is the record run's,
-its layout picture is ``runs/rdoq4_closure.png`` (rdoq's is release 1.2's).
+its layout picture is ``runs/rdoq4_closure.png``; rdoq's, the same DEF as release 1.2's, is ``doc/rdoq_layout.png``.
 
 .. code-block:: text
 
