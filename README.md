@@ -210,8 +210,9 @@ clock-gate bench, the bench of the other clock gates
 (`make clock-gate-bench`) and the rate-bank stall bench
 (`make stall-bench`), each with its self-test, all for `rdoq`. For `rdoq4`
 it runs sign-off's lock, design and bench checks and the stall bench with
-its self-test (`make ci-rdoq4`). It took 12 minutes on seven cores (CPU
-affinity) on a clean clone of `29fe98f` with an empty `HOME`.
+its self-test (`make ci-rdoq4`). It took 7 minutes on the machine's 15 cores
+on a clean clone of `e1d578e` with an empty `HOME` (12 minutes on seven
+cores, by CPU affinity, on `29fe98f`).
 
 `make signoff` runs outside CI, in about 100 minutes on seven cores for
 `rdoq` (103 minutes in the release run of `3d37843`) and three to four hours
