@@ -389,8 +389,11 @@ package rdoq_model_pkg;
       q[i] = int'(min64((mag * tables.reciprocal(qidx, i != 0) + 32768) >>> 16, 32767));
       if (q[i] > 0) hard_eob = i + 1;
     end
-    for (int i = 0; i < nn; i++) lv[pos[i]] = (q[i] > 3) ? 3 : q[i];
-    for (int i = 0; i < nn; i++) ctx[i] = context_of(tables, cls, n, i, pos[i], lv);
+    // contexts in reverse scan order: a neighbour at a lower scan index is not coded yet and counts as 0
+    for (int i = nn - 1; i >= 0; i--) begin
+      ctx[i] = context_of(tables, cls, n, i, pos[i], lv);
+      lv[pos[i]] = (q[i] > 3) ? 3 : q[i];
+    end
 
     // trellis
     defined = 0;
