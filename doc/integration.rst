@@ -277,7 +277,10 @@ Each of the 23 macro clock pins runs behind a clock gate of its own, which
 stands beside the macro and is driven from the tree. The pins arrive from
 36 ps before to 5 ps after the mean of the flops that talk to them at SS,
 and from 20 ps before to 9 ps after at FF, and the worst hold slack on
-those paths is 13.6 ps at FF (``views/macro_clock.txt``). ``ring_clk`` is
+those paths is 13.6 ps at FF (``views/macro_clock.txt``). That slack, and
+every slack of a path through a macro pin, is an estimate, because the
+macros' only timing view is typical (``tt_1.0_25.0``) and serves both corners
+with a 10% derate. ``ring_clk`` is
 asynchronous to ``clk`` and needs no balancing with it. Its own tree reaches
 the ring node in about 171 ps at SS and 111 ps at FF.
 
@@ -330,8 +333,10 @@ Resets
 Both resets are asynchronous at the pins and may be driven from any domain.
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at
 least 4 ``ring_clk`` cycles, with both clocks running. Assert both together at
-power-up. An access offered in the first cycle after a reset ends is held off
-and then taken, as the interface note states.
+power-up. At power-up, hold ``ring_rst_n`` low for at least 4 ``ring_clk``
+cycles and at least as many as the ring has nodes, and let the host drop beats
+that reach it before its first frame. An access offered in the first cycle
+after a reset ends is held off and then taken, as the interface note states.
 
 Ring
 ----

@@ -14,7 +14,9 @@ Ports
 
 All data ports are synchronous to the rising edge of ``clk`` except the ring,
 which is synchronous to ``ring_clk``. A transfer takes place at each rising
-edge where ``valid`` and ``ready`` are both high.
+edge where ``valid`` and ``ready`` are both high. Once an output's ``valid`` is
+high, it stays high with its data unchanged until the transfer, except that
+``rst_n`` forces it low.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +201,9 @@ carries row ``b``. The sideband is read only on the first beat.
 
 The engine may hold ``res_ready`` low before a block's first beat (admission
 control) and, for one cycle at most, before its last beat. It never holds it
-low for other beats of a block once the first beat was accepted. After reset,
-with no block in the engine, ``res_ready`` is high within 4 cycles.
+low for other beats of a block once the first beat was accepted. These rules
+count the cycles in which the beat is offered. After reset, with no block in
+the engine, ``res_ready`` is high within 4 cycles.
 
 Outputs
 -------
@@ -350,7 +353,8 @@ IDENTITY is ``y = 2u`` at 8 points and ``y = rs(5793 u, 12)`` at 4 points.
 
 The kernels round after each product pair, ``btf(w0, u0, w1, u1) =
 rs(w0 u0 + w1 u1, 13)``. The constants are ``cK = round(8192 cos(K pi /
-128))`` and, for ADST4, ``sK = round(8192 (2 sqrt(2) / 3) sin(K pi / 9))``:
+128))`` and, for ADST4, ``sK = round(8192 (2 sqrt(2) / 3) sin(K pi / 9))``,
+with ``s2`` taken so that ``s1 + s2 = s4``:
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +431,9 @@ Scan index ``i`` maps to a position by the type's class:
   ``i``);
 - vertical: row by row, ``r = i / N``, ``c = i mod N``;
 - horizontal: column by column, ``r = i mod N``, ``c = i / N``.
+
+``pos8`` of words 0 to 63, and ``pos4`` of words 0 to 15, must each be a
+permutation of the block's positions.
 
 The hard level of a coefficient is ``q = min(rs16(a * recip), 32767)`` where
 ``rs16(v) = floor((v + 32768) / 65536)`` and ``recip`` is the block's DC
@@ -566,7 +573,8 @@ payload, the result of the node's last completed read: status ``{valid,
 5'b0, kind[1:0], addr[7:0]}`` and the 64-bit data (zero-extended). ``valid``
 is cleared when the node takes a read and set when that read's data arrives,
 so the host issues a read and collects it with the next read frame to the
-node. The payload passes unchanged through every other node, and through the
+node. While the node holds no valid result, a read frame carries zeros in
+place of the status and the data. The payload passes unchanged through every other node, and through the
 addressed node while it is in ring reset.
 
 The host keeps at least 8 ``ring_clk`` cycles between the headers of two
@@ -657,7 +665,10 @@ the output valids by ``rst_n`` acts at once.
        them. The read result is cleared. Blocks go on.
    * - both
      - the longer of the two
-     - Both effects. Used at power-up.
+     - Both effects. Used at power-up. At power-up, hold ``ring_rst_n`` low
+       for at least 4 ``ring_clk`` cycles and at least as many as the ring
+       has nodes, and let the host drop beats that reach it before its first
+       frame.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

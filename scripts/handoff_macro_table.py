@@ -34,6 +34,7 @@ widths = [max(len(row[column]) for row in [header] + table) for column in range(
 with open(output, "w") as out:
     out.write(f"# Written by make {target}. Times in ps. Clock arrival midway between early and late; the flops\n")
     out.write("# are those that launch into the macro's inputs or capture from its outputs; offset is the pin's\n")
-    out.write("# arrival less their mean; hold is the worst hold slack on those paths.\n")
+    out.write("# arrival less their mean; hold is the worst hold slack on those paths, an estimate, because the\n")
+    out.write("# macros' only timing view is typical (tt_1.0_25.0) and serves both corners with a 10% derate.\n")
     for row in [header] + table:
         out.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")

@@ -89,12 +89,14 @@ too and which release 1.2 meets, until its next rebuild.
 The table is `rdoq`'s. Routed figures come from the release 1.2 runs (`make signoff
 SIGNOFF_ARGS=--record` on `30d846b`, and `--release` on `e16a329`, which
 rebuilt the same final DEF), at SS, 0.63 V, 100 C with 5% OCV and hold also
-at FF. Bench figures come from the same runs.
+at FF. Bench figures come from the same runs. Setup and hold slacks are
+estimates in both configurations, because the SRAM macros' only timing view is
+typical (`tt_1.0_25.0`) and serves the SS and FF corners with a 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +17.6 ps at SS (+118.2 TT, +171.5 FF), TNS 0 | sign-off, routed |
-| Hold | uncertainty 8 ps, SS and FF | +8.5 ps at FF, +19.1 at TT, +30.8 at SS, TNS 0 | sign-off, routed |
+| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +17.6 ps at SS (+118.2 TT, +171.5 FF), TNS 0; an estimate, see below | sign-off, routed |
+| Hold | uncertainty 8 ps, SS and FF | +8.5 ps at FF, +19.1 at TT, +30.8 at SS, TNS 0; an estimate, see below | sign-off, routed |
 | Clock skew | at most 80 ps over flops and macro pins | 46.1 ps (sign-off); 55.6 ps SS, 38.8 ps FF (clock judge) | sign-off and clock judge, routed |
 | Insertion delay | at most 350 ps | 321.3 ps latest at SS, 210.3 ps at FF | clock judge on sign-off's parasitics |
 | Port registers | within 50 ps of the clock's mean | 9.9 ps (clock judge), 26.4 ps (sign-off) | clock judge, sign-off |
@@ -131,8 +133,8 @@ from the same build's placement stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +18.1 ps at SS (+209.9 TT, +261.4 FF), TNS 0 | sign-off, routed |
-| Hold | uncertainty 8 ps, SS, TT and FF | +3.4 ps at FF, +14.6 at TT, +26.3 at SS, TNS 0 | sign-off, routed |
+| Core clock | 1.0 GHz, setup uncertainty 30 ps | setup slack +18.1 ps at SS (+209.9 TT, +261.4 FF), TNS 0; an estimate, see below | sign-off, routed |
+| Hold | uncertainty 8 ps, SS, TT and FF | +3.4 ps at FF, +14.6 at TT, +26.3 at SS, TNS 0; an estimate, see below | sign-off, routed |
 | Placement | WNS within about 5% of the period at SS before the tree | WNS 0, TNS 0 in sign-off's reading (scan flops, clock gates, OCV, uncertainty) | `make place`, `place-classes` |
 | Global route | no overflow | none; router markers 0 | route step |
 | Reset bound | `rst_n` to `dec_valid` within 450 ps of the pin (specification, Reset bound) | 271.2 ps, slack +178.8 ps at SS | sign-off; `make path-classes` |
