@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
-      "+test=types +seed=3",
+      "+test=types,scan_order +seed=3",
       "+test=extremes +seed=4",
       "+test=backpressure +seed=5",
       "+test=reset_core,crossing_core +seed=6",

@@ -1089,6 +1089,54 @@ module rdoq_tb;
     wait_outputs();
   endtask
 
+  // SCAN ORDER
+
+  task automatic write_scan_table(int order8 [$], int order4 [$]);
+    for (int i = 0; i < 64; i++)
+      u_host.write(KIND_SCAN, i, 64'(table_word(order8[i], (i < 16) ? order4[i] : -1, S_RING)));
+  endtask
+
+  // Tables whose context neighbours come earlier in the scan, where they count as 0.
+  // Each block is sent after a zero block and after a checkerboard of IDTX in every
+  // lane, whose levels are all 3 or more; the first four of a table follow blocks
+  // of their own size, the last four blocks of the other size.
+  task automatic test_scan_order();
+    int order8 [$], order4 [$];
+    int amps [3] = '{2047, 900, 200};
+    logic [LANES-1:0][3:0] types = lane_types(0, 1, 2, 3);
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    gap_pct = 0;
+    for (int round = 0; round < 3; round++) begin
+      // DC, then reverse raster; then random orders
+      if (round == 0) begin
+        order8 = '{0};
+        order4 = '{0};
+        for (int i = 1; i < 64; i++) order8.push_back(64 - i);
+        for (int i = 1; i < 16; i++) order4.push_back(16 - i);
+      end else begin
+        shuffle(order8, 64, S_TEST);
+        shuffle(order4, 16, S_TEST);
+      end
+      wait_outputs();
+      write_scan_table(order8, order4);
+
+      for (int k = 0; k < 8; k++) begin
+        bit size = k % 2;
+        bit lead = (k < 4) ? size : !size;
+        block_t x = make_block(S_BLOCK, size, 0, pick_qidx(0), pick(S_BLOCK, 17, 5000), types,
+                               R_RANDOM, amps[pick(S_BLOCK, 0, 2)]);
+        send(make_block(S_BLOCK, lead, 0, x.qidx, x.lambda, types, R_ZERO, 0));
+        send(x);
+        send(make_block(S_BLOCK, lead, 0, 0, 0, {LANES{4'd9}}, R_CHECKER, 2047));
+        send(x);
+      end
+    end
+    wait_outputs();
+
+    // the default table again
+    for (int i = 0; i < 64; i++) u_host.write(KIND_SCAN, i, 64'(scan_word(i, S_RING)));
+  endtask
+
   // CROSSING UNDER RESET
 
   localparam int SWEEP_CYCLES = 270;         // clk cycles from three ring edges before the write's header
@@ -1378,23 +1426,27 @@ module rdoq_tb;
       read_back_some(8);
     end
 
-    foreach (tests[i]) case (tests[i])
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "types":        test_types();
-      "extremes":     test_extremes();
-      "backpressure": test_backpressure();
-      "reset_core":   test_reset_core();
-      "reset_ring":   test_reset_ring();
-      "reset_both":   test_reset_both();
-      "ring":         test_ring();
-      "stalls":       test_stalls();
-      "mixed":        test_mixed();
-      "crossing_core": test_crossing(RESET_CORE);
-      "crossing_ring": test_crossing(RESET_RING);
-      "crossing_both": test_crossing(RESET_BOTH);
-      default:        finish_fail({"unknown test ", tests[i]});
-    endcase
+    foreach (tests[i]) begin
+      if (tests.size() > 1) $display("test %s from cycle %0d, %0d errors so far", tests[i], cycle, errors + u_host.errors);
+      case (tests[i])
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "types":        test_types();
+        "extremes":     test_extremes();
+        "backpressure": test_backpressure();
+        "reset_core":   test_reset_core();
+        "reset_ring":   test_reset_ring();
+        "reset_both":   test_reset_both();
+        "ring":         test_ring();
+        "stalls":       test_stalls();
+        "mixed":        test_mixed();
+        "crossing_core": test_crossing(RESET_CORE);
+        "crossing_ring": test_crossing(RESET_RING);
+        "crossing_both": test_crossing(RESET_BOTH);
+        "scan_order":   test_scan_order();
+        default:        finish_fail({"unknown test ", tests[i]});
+      endcase
+    end
 
     // nothing further may come out
     idle_input(200);

@@ -127,6 +127,30 @@ package rdoq_tb_pkg;
     return w;
   endfunction
 
+  // any order of positions; offsets as for the default table
+  function automatic logic [27:0] table_word(int pos8, int pos4, int stream);
+    logic [27:0] w;
+    w = 28'(rand32(stream));
+    w[5:0] = 6'(pos8);
+    w[10:6] = 5'(position_offset(8, pos8));
+    if (pos4 >= 0) begin
+      w[14:11] = 4'(pos4);
+      w[19:15] = 5'(position_offset(4, pos4));
+    end
+    return w;
+  endfunction
+
+  function automatic void shuffle(ref int order [$], input int n, int stream);
+    order.delete();
+    for (int k = 0; k < n; k++) order.push_back(k);
+    for (int k = n - 1; k > 0; k--) begin
+      int j = pick(stream, 0, k);
+      int t = order[k];
+      order[k] = order[j];
+      order[j] = t;
+    end
+  endfunction
+
   // level costs rise with the level
   function automatic logic [63:0] rate_word(int stream);
     int r0 = pick(stream, 40, 700);
