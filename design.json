@@ -67,16 +67,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,admission_follow +seed=2",
       "+test=types,scan_order +seed=3",
       "+test=extremes +seed=4",
-      "+test=backpressure +seed=5",
+      "+test=backpressure,admission_stall +seed=5",
       "+test=reset_core,crossing_core +seed=6",
       "+test=reset_ring,crossing_ring +seed=7",
       "+test=reset_both,crossing_both +seed=8",
       "+test=ring +seed=9",
       "+test=stalls +seed=10",
-      "+test=mixed +seed=11",
+      "+test=mixed,admission_gaps +seed=11",
       "+test=mixed +seed=12"
     ]
   },

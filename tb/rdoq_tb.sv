@@ -99,6 +99,7 @@ module rdoq_tb;
     block_t      blk;
     result_t     res;
     int          id;
+    longint      t_first;
     longint      t_last;
   } expect_t;
 
@@ -122,6 +123,17 @@ module rdoq_tb;
   longint  max_latency = 0;
   bit      trace = 1'b0;                      // +trace prints each record's latency
   longint  dec_times [$];
+
+  // latency limit, judged on the blocks whose first beat came at or after calm_from
+  localparam int LATENCY_LIMIT = 120;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit      limit_on = 0;
+  longint  calm_from = 0;
+  longint  limit_worst = 0;
+  int      limit_judged = 0;
+  int      limit_late = 0;
+  longint  latency_of [int];                 // by block id
+  longint  far_worst = 0;                    // blocks that start 600 cycles or more after calm_from
 
   // what the records and beats reached
   int      eob_zero = 0;
@@ -260,6 +272,19 @@ module rdoq_tb;
     if (errors <= 4) $display("  expected record: %s", describe_record(e.res.record));
   endtask
 
+  task automatic judge_latency(expect_t e);
+    longint late = cycle - e.t_last;
+    limit_judged++;
+    latency_of[e.id] = late;
+    if (late > limit_worst) limit_worst = late;
+    if (e.t_first - calm_from >= 600 && late > far_worst) far_worst = late;
+    if (late > LATENCY_LIMIT && limit_late++ == 0) begin
+      fail($sformatf("record of block %0d %0d cycles after its last beat, more than %0d (beats from cycle %0d to %0d)",
+                     e.id, late, LATENCY_LIMIT, e.t_first, e.t_last));
+      $display("  block: %s", describe(e.blk));
+    end
+  endtask
+
   task automatic monitor();
     beat_accepted = 0;
 
@@ -329,6 +354,7 @@ module rdoq_tb;
           $display("  got record: %s", describe_record(dec_record));
         end
         if (cycle - e.t_last > max_latency) max_latency = cycle - e.t_last;
+        if (limit_on && e.t_first >= calm_from) judge_latency(e);
         if (trace) $display("trace: record at %0d, %0d cycles after its last beat, %s",
                             cycle, cycle - e.t_last, describe_record(dec_record));
         if (dec_record[39:33] == 0) eob_zero++;
@@ -418,14 +444,17 @@ module rdoq_tb;
     end
   endtask
 
+  // the gap chance is taken at the block's start, so that a test can set it block by block
   task automatic send_block(block_t b, output bit ok);
     int nb = beats_of(b.size);
     int epoch = reset_epoch;
+    int gap = gap_pct;
+    longint t_first = 0;
     longint t_last = 0;
     ok = 0;
     for (int k = 0; k < nb; k++) begin
       bit accepted = 0;
-      while (gap_pct > 0 && chance(S_BLOCK, gap_pct)) begin
+      while (gap > 0 && chance(S_BLOCK, gap)) begin
         res_valid = 1'b0;
         drive_junk();
         @(strobe);
@@ -452,12 +481,14 @@ module rdoq_tb;
           return;
         end
       end
+      if (k == 0) t_first = t_last;
     end
     begin
       expect_t e;
       e.blk = b;
       e.res = evaluate(host_tables, b);
       e.id = block_id++;
+      e.t_first = t_first;
       e.t_last = t_last;
       expect_dec.push_back(e);
       expect_lvl.push_back(e);
@@ -1137,6 +1168,128 @@ module rdoq_tb;
     for (int i = 0; i < 64; i++) u_host.write(KIND_SCAN, i, 64'(scan_word(i, S_RING)));
   endtask
 
+  // LATENCY UNDER ADMISSION CONTROL
+
+  task automatic limit_start();
+    limit_on = 1;
+    calm_from = cycle;
+    limit_worst = 0;
+    far_worst = 0;
+    limit_judged = 0;
+    limit_late = 0;
+  endtask
+
+  task automatic limit_verdict(string name);
+    limit_on = 0;
+    $display("FIGURE latency_cycles_%s %0d", name, limit_worst);
+    if (limit_judged == 0)
+      fail($sformatf("%s: no record judged against the latency limit", name));
+    else if (limit_late > 0)
+      fail($sformatf("%s: %0d of %0d records later than %0d cycles after their block's last beat, the latest after %0d",
+                     name, limit_late, limit_judged, LATENCY_LIMIT, limit_worst));
+    else
+      $display("%s: %0d records judged, the latest %0d cycles after its block's last beat", name, limit_judged, limit_worst);
+  endtask
+
+  function automatic logic [LANES-1:0][3:0] any_class_types();
+    int cls = pick(S_BLOCK, 0, 3);
+    return (cls == 3) ? random_types(S_BLOCK) : class_types(S_BLOCK, cls);
+  endfunction
+
+  task automatic hold_ready(int port, int mode);
+    case (port)
+      0: dec_mode = mode;
+      1: lvl_mode = mode;
+      default: coef_mode = mode;
+    endcase
+  endtask
+
+  // 8x8 blocks at full rate, and now and then one output port held low. A block
+  // that starts before the port is released may meet the stall itself and is not
+  // judged; the margin covers the ready inputs' port registers.
+  localparam int CALM_MARGIN = 8;
+
+  task automatic test_admission_stall();
+    int    hold_port [6] = '{0, 1, 2, 2, 1, 0};
+    string port_name [3] = '{"dec_ready", "lvl_ready", "coef_ready"};
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    gap_pct = 0;
+    stream_stop = 0;
+    limit_start();
+    fork
+      while (!stream_stop) send(dense_block(1, 0, any_class_types()));
+      begin
+        repeat (1400) @(posedge clk);
+        foreach (hold_port[k]) begin
+          int length = pick(S_TEST, 150, 600);
+          calm_from = NEVER;
+          hold_ready(hold_port[k], READY_LOW);
+          repeat (length) @(posedge clk);
+          hold_ready(hold_port[k], READY_ALWAYS);
+          calm_from = cycle + CALM_MARGIN;
+          $display("admission_stall: %s low for %0d cycles up to cycle %0d", port_name[hold_port[k]], length, cycle);
+          repeat (2600) @(posedge clk);
+        end
+        stream_stop = 1;
+      end
+    join
+    wait_outputs();
+    $display("admission_stall: blocks that started 600 cycles or more after a release came at most %0d cycles after their last beat",
+             far_worst);
+    limit_verdict("admission_stall");
+  endtask
+
+  // Beats offered with a chance of 15% to 90% a cycle, drawn for each block, and
+  // held until taken; 8x8 blocks of the vertical class, mixed 8x8 and 4x4 blocks.
+  task automatic test_admission_gaps();
+    block_t blocks [$];
+    int     offer [$];
+    for (int k = 0; k < 80; k++) begin
+      int kind = pick(S_TEST, 0, 9);
+      if (kind < 2) blocks.push_back(dense_block(0, 0, random_types(S_BLOCK)));
+      else if (kind < 6) blocks.push_back(dense_block(1, 0, class_types(S_BLOCK, 1)));
+      else blocks.push_back(dense_block(1, 0, random_types(S_BLOCK)));
+      offer.push_back(pick(S_TEST, 15, 90));
+    end
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    limit_start();
+    foreach (blocks[k]) begin
+      gap_pct = 100 - offer[k];
+      send(blocks[k]);
+    end
+    wait_outputs();
+    gap_pct = 0;
+    limit_verdict("admission_gaps");
+  endtask
+
+  // From an idle engine: a 4x4 block, an 8x8 block of the vertical class right
+  // behind it, and a 4x4 block offered 22 to 52 cycles after the 8x8 block's last beat.
+  task automatic test_admission_follow();
+    int     worst_offset = 0;
+    longint worst = 0;
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    gap_pct = 0;
+    limit_start();
+    for (int idle = 20; idle <= 50; idle++) begin
+      int id;
+      wait_outputs();
+      idle_input(30);
+      send(dense_block(0, 0, random_types(S_BLOCK)));
+      send(dense_block(1, 0, class_types(S_BLOCK, 1)));
+      idle_input(idle);
+      id = block_id - 1;
+      send(dense_block(0, 0, random_types(S_BLOCK)));
+      wait_outputs();
+      if (latency_of.exists(id) && latency_of[id] > worst) begin
+        worst = latency_of[id];
+        worst_offset = idle + 2;
+      end
+    end
+    $display("admission_follow: the 8x8 record came %0d cycles after its last beat at the latest, with the next block offered %0d cycles after that beat",
+             worst, worst_offset);
+    limit_verdict("admission_follow");
+  endtask
+
   // CROSSING UNDER RESET
 
   localparam int SWEEP_CYCLES = 270;         // clk cycles from three ring edges before the write's header
@@ -1444,6 +1597,9 @@ module rdoq_tb;
         "crossing_ring": test_crossing(RESET_RING);
         "crossing_both": test_crossing(RESET_BOTH);
         "scan_order":   test_scan_order();
+        "admission_stall": test_admission_stall();
+        "admission_gaps": test_admission_gaps();
+        "admission_follow": test_admission_follow();
         default:        finish_fail({"unknown test ", tests[i]});
       endcase
     end

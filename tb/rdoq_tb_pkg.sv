@@ -219,6 +219,13 @@ package rdoq_tb_pkg;
     return t;
   endfunction
 
+  // every lane of one class: 0 2D, 1 vertical, 2 horizontal
+  function automatic logic [LANES-1:0][3:0] class_types(int stream, int cls);
+    logic [LANES-1:0][3:0] t;
+    for (int k = 0; k < LANES; k++) t[k] = (cls == 0) ? 4'(pick(stream, 0, 9)) : 4'(9 + cls + 2 * pick(stream, 0, 2));
+    return t;
+  endfunction
+
   function automatic logic [LANES-1:0][3:0] random_types(int stream);
     logic [LANES-1:0][3:0] t;
     for (int k = 0; k < LANES; k++) t[k] = 4'(pick(stream, 0, 15));
