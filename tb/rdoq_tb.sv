@@ -1290,6 +1290,94 @@ module rdoq_tb;
     limit_verdict("admission_follow");
   endtask
 
+  // NESTED RESETS
+
+  // step words that no block uses
+  localparam int NESTED_QIDX = 8'h6B;
+
+  task automatic write_taken(int addr, logic [63:0] data, string where, output bit done);
+    int id;
+    u_host.submit(make_frame(0, 1, KIND_STEP, addr, data), id);
+    u_host.wait_back(id);
+    done = u_host.done_of(id);
+    if (!done) fail($sformatf("%s: write of step word %h, sent at full spacing, came back not done", where, 8'(addr)));
+  endtask
+
+  task automatic check_step(int addr, logic [63:0] want, string where);
+    logic [15:0] status;
+    logic [63:0] data;
+    u_host.judge_results = 0;
+    read_now(KIND_STEP, addr, status, data);
+    u_host.judge_results = 1;
+    if (status !== {1'b1, 5'b0, 2'(KIND_STEP), 8'(addr)})
+      fail($sformatf("%s: read of step word %h returned status %h", where, 8'(addr), status));
+    else if (data !== want)
+      fail($sformatf("%s: step word %h holds %h, not the %h whose write came back done", where, 8'(addr), data, want));
+    // node and model agree again
+    u_host.write(KIND_STEP, addr, want);
+  endtask
+
+  // A ring reset inside a core reset, or over its release, comes more than 16 ring
+  // cycles after writes that the node took; the writes wait for the core and must
+  // all be performed.
+  task automatic test_reset_nested();
+    logic [63:0] word [4];
+    string where;
+    bit done, done2;
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    gap_pct = 0;
+    for (int variant = 0; variant < 4; variant++) begin
+      int a = NESTED_QIDX, b = NESTED_QIDX + 1;
+      case (variant)
+        0: where = "ring reset inside a core reset";
+        1: where = "ring reset over the core reset's release";
+        2: where = "ring reset inside a core reset, two writes held";
+        default: where = "ring reset inside a core reset, a write before and a write after it";
+      endcase
+      foreach (word[k]) word[k] = rand64(S_TEST);
+      u_host.write(KIND_STEP, a, word[0]);
+      u_host.write(KIND_STEP, b, word[1]);
+      u_host.collect();
+      wait_outputs();
+      idle_input(20);
+      u_host.idle(10);
+      done = 1;
+      done2 = 1;
+
+      fork
+        core_reset((variant == 1) ? 600 : 1500, 0.3);
+        begin
+          repeat (100) @(posedge clk);
+          if (variant == 2) begin
+            int id_a, id_b;
+            u_host.submit(make_frame(0, 1, KIND_STEP, a, word[2]), id_a);
+            u_host.submit(make_frame(0, 1, KIND_STEP, b, word[3]), id_b);
+            u_host.wait_back(id_a);
+            u_host.wait_back(id_b);
+            done = u_host.done_of(id_a);
+            done2 = u_host.done_of(id_b);
+            if (!done || !done2) fail($sformatf("%s: writes at full spacing came back done %b %b", where, done, done2));
+          end else begin
+            write_taken(a, word[2], where, done);
+          end
+          repeat (29) @(posedge ring_clk);
+          ring_reset((variant == 1) ? 40 : 5);
+          if (variant == 3) begin
+            int id;
+            u_host.idle(10);
+            deliver(make_frame(0, 1, KIND_STEP, b, word[3]), id);
+          end
+        end
+      join
+      repeat (600) @(posedge clk);
+
+      if (done) check_step(a, word[2], where);
+      if (variant >= 2 && done2) check_step(b, word[3], where);
+    end
+    stream_mixed(4, 2, 0);
+    wait_outputs();
+  endtask
+
   // CROSSING UNDER RESET
 
   localparam int SWEEP_CYCLES = 270;         // clk cycles from three ring edges before the write's header
@@ -1600,6 +1688,7 @@ module rdoq_tb;
         "admission_stall": test_admission_stall();
         "admission_gaps": test_admission_gaps();
         "admission_follow": test_admission_follow();
+        "reset_nested": test_reset_nested();
         default:        finish_fail({"unknown test ", tests[i]});
       endcase
     end
