@@ -278,7 +278,8 @@ module rdoq_tb;
     latency_of[e.id] = late;
     if (late > limit_worst) limit_worst = late;
     if (e.t_first - calm_from >= 600 && late > far_worst) far_worst = late;
-    if (late > LATENCY_LIMIT && limit_late++ == 0) begin
+    if (late > LATENCY_LIMIT) limit_late++;
+    if (late > LATENCY_LIMIT && limit_late == 1) begin
       fail($sformatf("record of block %0d %0d cycles after its last beat, more than %0d (beats from cycle %0d to %0d)",
                      e.id, late, LATENCY_LIMIT, e.t_first, e.t_last));
       $display("  block: %s", describe(e.blk));
