@@ -67,9 +67,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,admission_follow +seed=2",
+      "+test=latency +seed=2",
       "+test=types,scan_order +seed=3",
-      "+test=extremes +seed=4",
+      "+test=extremes,admission_follow +seed=4",
       "+test=backpressure,admission_stall +seed=5",
       "+test=reset_core,crossing_core +seed=6",
       "+test=reset_ring,crossing_ring +seed=7",
