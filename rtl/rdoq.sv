@@ -56,6 +56,7 @@ module rdoq
   logic rst;
   logic ring_rst;
   logic ring_core_rst;
+  logic core_ring_rst;
 
   rdoq_reset_sync u_rst_core (
     .clk       (clk),
@@ -76,6 +77,13 @@ module rdoq
     .rst_n_in  (ring_rst_n),
     .scan_mode (scan_mode),
     .rst       (ring_core_rst)
+  );
+
+  rdoq_reset_sync u_rst_core_ring (
+    .clk       (ring_clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst       (core_ring_rst)
   );
 
   // The chains are stitched in layout.
@@ -200,6 +208,7 @@ module rdoq
   rdoq_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
+    .core_rst       (core_ring_rst),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

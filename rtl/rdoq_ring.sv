@@ -2,6 +2,7 @@
 module rdoq_ring (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        core_rst,         // core reset, synchronized into ring_clk
   input  logic        scan_en,
 
   // ring
@@ -61,6 +62,10 @@ module rdoq_ring (
   logic [1:0] state1;
   logic       alloc_ptr;
   logic       head_ptr;
+  logic [1:0] state0_now;      // after entries held through a power-up are dropped
+  logic [1:0] state1_now;
+  logic       alloc_now;
+  logic       head_now;
   logic       slot_free;
   logic       take;
   logic       in_write;
@@ -68,7 +73,7 @@ module rdoq_ring (
 
   assign in_write = ring_in_data[10];
   assign in_kind = ring_in_data[9:8];
-  assign slot_free = alloc_ptr ? (state1 == FREE) : (state0 == FREE);
+  assign slot_free = alloc_now ? (state1_now == FREE) : (state0_now == FREE);
   assign take = addressed & !ring_rst & slot_free;
 
   // frame attributes, latched at the header
@@ -82,7 +87,7 @@ module rdoq_ring (
   always_ff @(posedge ring_clk) begin
     if (header) begin
       frame_fill <= take & in_write;
-      frame_entry <= alloc_ptr;
+      frame_entry <= alloc_now;
       frame_return <= addressed & !ring_rst & !in_write;
       snap_valid <= result_valid;
       case (in_kind)
@@ -114,8 +119,8 @@ module rdoq_ring (
   logic [63:0] fifo_data0;
   logic [63:0] fifo_data1;
 
-  assign entry0_en = (take & !alloc_ptr) | (fill_beat & !frame_entry);
-  assign entry1_en = (take & alloc_ptr) | (fill_beat & frame_entry);
+  assign entry0_en = (take & !alloc_now) | (fill_beat & !frame_entry);
+  assign entry1_en = (take & alloc_now) | (fill_beat & frame_entry);
 
   rdoq_clock_gate u_entry0_gate (
     .clk     (ring_clk),
@@ -157,6 +162,68 @@ module rdoq_ring (
     end
   end
 
+  // RESET ORDER
+  // A ring reset that starts while the core is held keeps the FIFO, so that
+  // operations waiting for the core are not lost. The entries it keeps are
+  // marked, and dropped if both resets end within two cycles of each other:
+  // that is a power-up, and what the FIFO held then is arbitrary.
+  logic       keep_entries;     // the ring reset began while the core was held
+  logic [1:0] ring_age;         // cycles since the ring reset, up to 3
+  logic [1:0] core_age;         // cycles since the core reset, up to 3
+  logic       kept0;            // entry 0 was in place at the last ring reset
+  logic       kept1;
+  logic       power_up;
+  logic       settling;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst) begin
+      keep_entries <= core_rst;
+    end
+
+    if (ring_rst) begin
+      ring_age <= 2'd0;
+    end else if (ring_age != 2'd3) begin
+      ring_age <= ring_age + 2'd1;
+    end
+
+    if (core_rst) begin
+      core_age <= 2'd0;
+    end else if (core_age != 2'd3) begin
+      core_age <= core_age + 2'd1;
+    end
+  end
+
+  assign power_up = !ring_rst & !core_rst & (ring_age != 2'd3) & (core_age != 2'd3);
+
+  // Kept entries are not issued until the core reset is seen to outlast the
+  // ring reset by more than the power-up window.
+  assign settling = core_rst & (ring_age != 2'd3);
+
+  always_comb begin
+    state0_now = state0;
+    state1_now = state1;
+    head_now = head_ptr;
+    alloc_now = alloc_ptr;
+    if (power_up) begin
+      if (kept0) begin
+        state0_now = FREE;
+      end
+      if (kept1) begin
+        state1_now = FREE;
+      end
+      if ((state0_now == FREE) && (state1_now == FREE)) begin
+        head_now = 1'b0;
+        alloc_now = 1'b0;
+      end else if (state0_now == FREE) begin
+        head_now = 1'b1;
+        alloc_now = 1'b0;
+      end else if (state1_now == FREE) begin
+        head_now = 1'b0;
+        alloc_now = 1'b1;
+      end
+    end
+  end
+
   // FIFO STATE
   logic busy;
   logic ack_sync;
@@ -165,48 +232,69 @@ module rdoq_ring (
   logic done;
   logic returning;
   logic later_read;
+  logic filled0;
+  logic filled1;
 
   // A read frame to this node returns the shadow copy of the last result.
   // A read that completes meanwhile waits, so that the copy stays intact.
   assign returning = frame_return & prev_valid & (prev_position < 3'd5);
 
   // A read taken after the one completing keeps the result marked invalid.
-  assign later_read = head_ptr ? ((state0 != FREE) && !fifo_write0) : ((state1 != FREE) && !fifo_write1);
+  assign later_read = head_now ? ((state0_now != FREE) && !fifo_write0) : ((state1_now != FREE) && !fifo_write1);
 
-  assign head_ready = head_ptr ? (state1 == READY) : (state0 == READY);
-  assign issue = head_ready & !busy;
+  assign head_ready = head_now ? (state1_now == READY) : (state0_now == READY);
+  assign issue = head_ready & !busy & !settling;
   assign done = busy & (ack_sync == req_toggle) & !(returning & !head_write);
+
+  // A write's payload still arrives during a ring reset that keeps its entry.
+  assign filled0 = fill_done & !frame_entry & (state0_now == FILLING);
+  assign filled1 = fill_done & frame_entry & (state1_now == FILLING);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      state0 <= FREE;
-      state1 <= FREE;
-      alloc_ptr <= 1'b0;
-      head_ptr <= 1'b0;
       busy <= 1'b0;
       req_toggle <= 1'b0;
       result_valid <= 1'b0;
-    end else begin
-      if (take) begin
-        alloc_ptr <= !alloc_ptr;
-        if (!alloc_ptr) begin
-          state0 <= in_write ? FILLING : READY;
-        end else begin
-          state1 <= in_write ? FILLING : READY;
-        end
-      end
-      if (fill_done) begin
-        if (!frame_entry && (state0 == FILLING)) begin
+      kept0 <= 1'b1;
+      kept1 <= 1'b1;
+      if (!keep_entries) begin
+        state0 <= FREE;
+        state1 <= FREE;
+        alloc_ptr <= 1'b0;
+        head_ptr <= 1'b0;
+      end else begin
+        if (filled0) begin
           state0 <= READY;
         end
-        if (frame_entry && (state1 == FILLING)) begin
+        if (filled1) begin
           state1 <= READY;
         end
       end
+    end else begin
+      state0 <= state0_now;
+      state1 <= state1_now;
+      head_ptr <= head_now;
+      alloc_ptr <= alloc_now;
+      if (take) begin
+        alloc_ptr <= !alloc_now;
+        if (!alloc_now) begin
+          state0 <= in_write ? FILLING : READY;
+          kept0 <= 1'b0;
+        end else begin
+          state1 <= in_write ? FILLING : READY;
+          kept1 <= 1'b0;
+        end
+      end
+      if (filled0) begin
+        state0 <= READY;
+      end
+      if (filled1) begin
+        state1 <= READY;
+      end
       if (done) begin
         busy <= 1'b0;
-        head_ptr <= !head_ptr;
-        if (!head_ptr) begin
+        head_ptr <= !head_now;
+        if (!head_now) begin
           state0 <= FREE;
         end else begin
           state1 <= FREE;
