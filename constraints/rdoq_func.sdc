@@ -99,8 +99,9 @@ if {[info exists ::env(RESET_BOUND_AT_EDGE)] && $::env(RESET_BOUND_AT_EDGE)} {
 }
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
-# rst_n is asynchronous. Its synchronizer retimes assertion and release, and the pin also gates res_ready,
-# dec_valid, lvl_valid and coef_valid so that they drop at once. One clk period bounds both paths.
+# rst_n is asynchronous and feeds two synchronizers, the core's and the ring node's, which retime assertion and
+# release. The pin also gates res_ready, dec_valid, lvl_valid and coef_valid so that they drop at once. One clk
+# period bounds all these paths.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation to an asynchronous pin
 set_false_path -hold -from [get_ports rst_n]
