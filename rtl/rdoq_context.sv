@@ -430,7 +430,6 @@ module rdoq_context (
   logic [2:0]  prod_row;
   logic [2:0]  prod_col;
   logic [4:0]  prod_offset;
-  logic        prod_top;       // first index of its block
   logic [17:0] prod_mag;
   logic        prod_sign;
   logic [17:0] prod_low;
@@ -467,7 +466,6 @@ module rdoq_context (
     prod_row <= mag_row;
     prod_col <= mag_col;
     prod_offset <= mag_offset;
-    prod_top <= mag_index == (size_q[mag_slot] ? 6'd63 : 6'd15);
     prod_mag <= mag_value;
     prod_sign <= mag_sign;
     prod_low <= scaled_low[25:8];
@@ -489,17 +487,18 @@ module rdoq_context (
   // LEVEL MAP
   // An index writes its position in the cycle it leaves this stage, before
   // the next index reads its neighbours here, so no bypass is needed. The map
-  // and the EOB flag load with the request stage, on its gate.
-  // A block's first index clears every other entry as it writes its own, and
-  // reads no entry itself, so a neighbour that the walk has not reached yet
-  // counts as 0 and never as a level of an earlier block.
+  // and the EOB flag load with the request stage, on its gate, which reset
+  // also opens. Index 0 and reset clear the map instead of writing it, so a
+  // neighbour that the next walk has not reached yet reads 0, never a level
+  // of an earlier block.
   logic [7:0][7:0][1:0] level_map;
 
   always_ff @(posedge request_clk) begin
-    if (prod_top) begin
+    if (rst | (prod_index == 6'd0)) begin
       level_map <= '0;
+    end else begin
+      level_map[prod_row][prod_col] <= clipped;
     end
-    level_map[prod_row][prod_col] <= clipped;
   end
 
   // NEIGHBOURS
@@ -543,7 +542,7 @@ module rdoq_context (
       end
     endcase
     for (int k = 0; k < 5; k++) begin
-      if ((near_row[k] < limit) && (near_col[k] < limit) && !prod_top) begin
+      if ((near_row[k] < limit) && (near_col[k] < limit)) begin
         near[k] = level_map[near_row[k][2:0]][near_col[k][2:0]];
       end else begin
         near[k] = 2'd0;
@@ -580,11 +579,13 @@ module rdoq_context (
   // Every index goes on to the trellis for the sum of squares; only those
   // below the hard EOB ask for a rate word.
   logic        found;
+  logic        block_top;
   logic        found_before;
   logic        hit;
   logic        kept;
 
-  assign found_before = found & ~prod_top;
+  assign block_top = prod_index == (size_q[prod_slot] ? 6'd63 : 6'd15);
+  assign found_before = found & ~block_top;
   assign hit = level != 15'd0;
   assign kept = found_before | hit;
 
@@ -613,7 +614,7 @@ module rdoq_context (
 
   rdoq_clock_gate u_request_gate (
     .clk     (clk),
-    .en      (prod_valid & ~hold),
+    .en      ((prod_valid & ~hold) | rst),
     .test_en (scan_en),
     .gclk    (request_clk)
   );
