@@ -487,11 +487,18 @@ module rdoq_context (
   // LEVEL MAP
   // An index writes its position in the cycle it leaves this stage, before
   // the next index reads its neighbours here, so no bypass is needed. The map
-  // and the EOB flag load with the request stage, on its gate.
+  // and the EOB flag load with the request stage, on its gate, which reset
+  // also opens. Index 0 and reset clear the map instead of writing it, so a
+  // neighbour that the next walk has not reached yet reads 0, never a level
+  // of an earlier block.
   logic [7:0][7:0][1:0] level_map;
 
   always_ff @(posedge request_clk) begin
-    level_map[prod_row][prod_col] <= clipped;
+    if (rst | (prod_index == 6'd0)) begin
+      level_map <= '0;
+    end else begin
+      level_map[prod_row][prod_col] <= clipped;
+    end
   end
 
   // NEIGHBOURS
@@ -607,7 +614,7 @@ module rdoq_context (
 
   rdoq_clock_gate u_request_gate (
     .clk     (clk),
-    .en      (prod_valid & ~hold),
+    .en      ((prod_valid & ~hold) | rst),
     .test_en (scan_en),
     .gclk    (request_clk)
   );
