@@ -333,7 +333,8 @@ Resets
 Both resets are asynchronous at the pins and may be driven from any domain.
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at
 least 4 ``ring_clk`` cycles, with both clocks running. Assert both together at
-power-up. At power-up, hold ``ring_rst_n`` low for at least 4 ``ring_clk``
+power-up and release them within one ``ring_clk`` cycle of each other, so that
+the ring node empties its holding FIFO. At power-up, hold ``ring_rst_n`` low for at least 4 ``ring_clk``
 cycles and at least as many as the ring has nodes, and let the host drop beats
 that reach it before its first frame. An access offered in the first cycle
 after a reset ends is held off and then taken, as the interface note states.

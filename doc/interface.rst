@@ -440,8 +440,11 @@ The hard level of a coefficient is ``q = min(rs16(a * recip), 32767)`` where
 reciprocal at scan index 0 and its AC reciprocal elsewhere. The hard EOB
 ``E`` is one more than the highest scan index with ``q > 0``, or 0.
 
-The context of scan index ``i`` uses ``lv[p] = min(q, 3)`` of the block, with
-0 outside the block. ``mag`` is the sum of ``lv`` over five neighbours, and
+Levels are coded in reverse scan order. The context of scan index ``i`` uses
+``lv[p] = min(q, 3)`` of the block at positions whose scan index is higher
+than ``i``, and 0 at positions with a lower scan index and outside the block.
+In every AV1 scan the neighbours inside the block have higher scan indices.
+``mag`` is the sum of ``lv`` over five neighbours, and
 ``base = min((mag + 1) >> 1, 4)``:
 
 .. list-table::
@@ -578,8 +581,12 @@ place of the status and the data. The payload passes unchanged through every oth
 addressed node while it is in ring reset.
 
 The host keeps at least 8 ``ring_clk`` cycles between the headers of two
-frames to one node. Then the FIFO always has room. Closer frames may come back
-not done, and the host repeats them. Every operation is idempotent.
+frames to one node. Then the FIFO always has room, except while ``rst_n``
+holds the core. Operations then wait in the FIFO, and once two wait, every
+further frame to the node comes back not done, however far apart the frames
+are, until the core has performed the first of them after the reset. Closer
+frames may come back not done, and the host repeats them. Every operation is
+idempotent.
 
 Address maps
 ------------
@@ -656,7 +663,9 @@ the output valids by ``rst_n`` acts at once.
      - Every block in the engine is dropped, and a block partly sent is not
        completed. The next beat accepted starts a block. Ring operations
        already taken wait and are performed after the reset, then marked as
-       read results as usual.
+       read results as usual. The node goes on taking operations while a
+       FIFO entry is free, so frames to it come back not done once two
+       operations wait.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - The node still forwards frames and counts hops, but takes no
@@ -665,10 +674,20 @@ the output valids by ``rst_n`` acts at once.
        them. The read result is cleared. Blocks go on.
    * - both
      - the longer of the two
-     - Both effects. Used at power-up. At power-up, hold ``ring_rst_n`` low
-       for at least 4 ``ring_clk`` cycles and at least as many as the ring
-       has nodes, and let the host drop beats that reach it before its first
-       frame.
+     - Both effects. A ring reset that begins while ``rst_n`` holds the
+       core keeps the FIFO, and its operations are performed after the core
+       reset. The read result is cleared, and a read kept in the FIFO sets it
+       again when it is performed. A ring reset that begins before ``rst_n``
+       falls empties the FIFO as it does alone. If the two pins rise within
+       one ``ring_clk`` cycle of each other, the node empties its FIFO and
+       the operations it held are lost. If they rise 4 or more cycles apart,
+       the operations are kept, and between the two either may happen. Used
+       at power-up, where both pins must rise within one ``ring_clk`` cycle
+       of each other, or the node may perform operations from the FIFO's
+       arbitrary first state after the reset. At power-up, hold
+       ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles and at least as
+       many as the ring has nodes, and let the host drop beats that reach it
+       before its first frame.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +716,10 @@ ended. With both resets, each port follows its own reset.
        and the host repeats it
    * - frame to the node, after ``ring_rst_n``
      - 3rd ``ring_clk`` edge and later
-     - taken, because the holding FIFO is empty after the reset
+     - taken if the holding FIFO has a free entry; it is empty after a ring
+       reset alone, after one that began before ``rst_n`` fell, and at
+       power-up, and after a ring reset inside a core reset it holds the
+       operations kept until the core performs them
 
 Scan
 ----

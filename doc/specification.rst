@@ -154,8 +154,12 @@ The walk visits every scan index of a block from the last to 0, one a cycle.
 It reads the scan table (2D class), waits for the position's word to be
 flagged, reads the record and recomputes the hard level. It keeps a two-bit
 map of hard levels clipped to 3 for the block, the sum of squares and the
-hard EOB. Context neighbours always lie at higher scan indices in every
-class, so the map already holds them when an index is reached. From the hard
+hard EOB. A context counts only neighbours at higher scan indices, which the
+walk has already visited, and a neighbour at a lower scan index or outside
+the block counts as 0. Every AV1 scan places the neighbours at higher scan
+indices. The map is cleared in reset and when index 0 leaves the product
+stage, so an entry that the block has not written yet reads 0 and never a
+level of an earlier block. From the hard
 EOB down, each index issues a rate read. The trellis input flops capture the
 granted word one cycle after the grant, with the coefficient data pipelined
 alongside. A lost grant freezes the six walk stages for the cycle (one clock
@@ -409,8 +413,21 @@ minimum of 4 ``ring_clk`` cycles covers the ring synchronizer and the FIFO
 pointers. The ring reset also passes a synchronizer into ``clk`` to clear the
 core side of the handshake, which takes 2 ``clk`` cycles, far less. The core
 side's acknowledge is not touched by ``rst_n``, and it toggles only when an
-operation is performed, so a core reset delays ring operations and never loses
-them.
+operation is performed.
+
+The ring node also takes ``rst_n`` through a synchronizer of its own into
+``ring_clk`` (``u_rst_core_ring``). A ring reset that begins while that copy
+shows the core held clears the handshake on both sides but keeps the FIFO's
+entries and pointers, and a write whose payload is still arriving completes.
+The kept entries are issued again 3 ``ring_clk`` cycles after the ring reset
+ends, or when the core reset ends if that is sooner, so a core reset delays
+ring operations and never loses them. A ring reset that begins with the core
+running empties the FIFO. At power-up the FIFO holds arbitrary state that
+cannot be told apart from entries kept through a ring reset inside a long
+core reset. Entries kept through a ring reset are therefore dropped when the
+two synchronized resets end within two ``ring_clk`` cycles of each other,
+which is how the host releases them at power-up (the interface note's
+Resets).
 
 Clock gates
 ~~~~~~~~~~~
@@ -429,7 +446,8 @@ data.
 The table lists these gates. The kernel's and the walk stages' gates are
 described under Data flow. The walk's level map and hard EOB flag load under
 the same condition as its request stage and share that stage's gate
-(``u_request_gate``). The number of the coefficient slot that the walk
+(``u_request_gate``), whose enable also takes the lane's reset, so that the
+map clears in reset. The number of the coefficient slot that the walk
 releases shares the product stage's gate (``u_prod_gate``) in the same way.
 Lane paths start with ``gen_lane[*].u_lane`` and bank paths with
 ``u_xbar_a`` or ``u_xbar_b``. The last column tells whether a gate may open
