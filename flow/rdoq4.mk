@@ -4,11 +4,15 @@
 # 54% of the L, in whole row pairs), as make floorplan's size step gave it.
 DIE_SIDE = 255.960
 
-# Repair margins from the correlation of the first pass (make rc-compare
-# CONFIG=rdoq4): global route's estimate was optimistic by at most 8.3 ps of
-# setup and 5.7 ps of hold over the 500 worst endpoints, so setup takes 9 ps
-# (the shared 8 falls short); hold keeps the shared 13.
+# Repair margins from the correlation (make rc-compare CONFIG=rdoq4). On the
+# first pass global route's estimate was optimistic by at most 8.3 ps of
+# setup, so setup takes 9 ps (the shared 8 falls short). On the closure
+# layout, with the extraction's 500 worst endpoints timed by name, hold was
+# optimistic by up to 18.1 ps at FF on scan inputs behind the front end's
+# gated clock branch, which the shared 13 ps does not cover, so hold takes
+# 19 ps.
 export SETUP_SLACK_MARGIN = 9
+export HOLD_SLACK_MARGIN = 19
 
 # The straddling lane's stack lines up its pin faces. Stacked on its back
 # edge, the scan table stands 6.27 um out past the buffers' pin face, and
