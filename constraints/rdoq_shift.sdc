@@ -17,8 +17,6 @@ foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_64x28} {
 }
 
 # TEST PORTS
-# Shift: every scan flop takes SI
-set_case_analysis 1 [get_ports scan_en]
 # Test mode: resets come straight from the pins, and scan_out follows the chains
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -48,6 +46,14 @@ set_input_delay {*}$core -max 4000 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 4000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# Scan enable, 8 ns
+# At the chip scan_en fans out to every block, so it takes more of the cycle outside than the data ports. The 2 ns
+# left inside are about twice what its buffer tree to every scan flop and clock gate of the L takes at SS.
+# The tester runs both clocks on the same edges in shift, so the ring's loads of scan_en (chain 0 and the ring's
+# two clock gates) are timed from this delay too.
+set_input_delay {*}$core -max 8000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # RING_CLK INTERFACES
 set ring [at_mean_arrival ring_clk]

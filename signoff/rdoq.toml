@@ -45,6 +45,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_en gets 8 ns of the shift cycle outside, which leaves the block 2 ns
+# for its buffer tree to every scan flop and clock gate of the L.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
