@@ -76,10 +76,12 @@ LAYOUT_DEF       = $(lastword $(wildcard $(RESULTS)/3_place.def $(WORK_HOME)/fin
 #   check-floorplan-selftest  the floorplan rules must refuse a spoiled copy
 #   square-density            cell density in each square of the L
 #   ir-estimate               static drop of VDD and VSS on the placed design, into reports/
+#   scan-en-report            scan_en's worst paths and its tree's slews on the placed design at SS and
+#                             FF, in the shift mode (SCAN_EN_SDC), into reports/scan_en/
 # Each stage reruns only when the content of its inputs changes, and keeps its
 # databases under results/.
 .PHONY: synth floorplan place cts route final equiv early picture notch-picture doc-picture check-floorplan \
-	check-floorplan-selftest square-density ir-estimate FORCE
+	check-floorplan-selftest square-density ir-estimate scan-en-report FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -255,6 +257,26 @@ $(WORK_HOME)/place_checks.done: $(HASHES)/place_checks $(WORK_HOME)/place.done
 		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_place.tcl 2>&1 | tee $(REPORTS)/place_check.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	touch $@
+
+# SCAN ENABLE REPORT
+# Ideal clocks and placement estimates, one session a corner, both side by
+# side. The report is named after the constraints file, so that two
+# versions of the shift mode can stand beside each other.
+SCAN_EN_SDC ?= $(SDC_SHIFT)
+SCAN_EN_NAME = $(basename $(notdir $(SCAN_EN_SDC)))
+
+scan-en-report: $(WORK_HOME)/place.done
+	@mkdir -p $(REPORTS)/scan_en
+	@pids=; for corner in SS FF; do libs="$(SYNTH_LIBS)"; [ $$corner = FF ] && libs="$(FAST_LIBS)"; \
+		REPORT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" REPORT_DEF=$(RESULTS)/3_place.def REPORT_LIBS="$$libs" \
+		REPORT_SDC=$(SCAN_EN_SDC) REPORT_RC=$(PLATFORM_DIR)/setRC.tcl REPORT_CORNER=$$corner SIGNOFF_MODE=1 \
+		$(OPENROAD) -exit -no_init -threads 2 scripts/scan_en_report.tcl \
+		> $(REPORTS)/scan_en/$(SCAN_EN_NAME)_$$corner.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in SS FF; do log=$(REPORTS)/scan_en/$(SCAN_EN_NAME)_$$corner.log; \
+		sed -n '/^SCAN_EN TREE/,$$p' $$log > $(REPORTS)/scan_en/$(SCAN_EN_NAME)_$$corner.txt; \
+		grep -q '^SCAN_EN TREE' $$log || { tail -5 $$log; status=1; }; done; \
+	[ $$status = 0 ] && echo "scan_en reports in $(REPORTS)/scan_en/$(SCAN_EN_NAME)_SS.txt and _FF.txt"; exit $$status
 
 # EQUIVALENCE
 # The scan outputs leave the reference and a copy of the placed netlist, and
