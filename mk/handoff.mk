@@ -12,6 +12,9 @@ HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_CHECK   := $(HANDOFF_WORK)/check
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
+# Inputs that the functional mode holds and the shift mode times: their
+# arcs come from a shift session at each corner.
+HANDOFF_SHIFT_PORTS := scan_en
 HANDOFF_SDC      = $(HANDOFF)/sdc/$(DESIGN)_$(1).sdc
 HANDOFF_LIB      = $(foreach side,max min,$(HANDOFF)/lib/$(DESIGN)_$(1)_$(side).lib)
 HANDOFF_SPEF     = $(HANDOFF)/spef/$(DESIGN)_$(1).spef
@@ -104,14 +107,19 @@ $(HANDOFF)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/$(DESIGN)_%.sdc scripts/handoff_
 
 # CORNER SESSIONS
 # Each corner's models, its register clock arrivals and, at SS and FF, the
-# macro clock rows, in a session that loads that corner alone.
+# macro clock rows, in a session that loads that corner alone. A shift
+# session at the same corner measures the arcs of HANDOFF_SHIFT_PORTS first,
+# and the functional session writes them into the models.
 corner_session = HANDOFF_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" HANDOFF_DEF=$(RELEASE_DEF) \
 	HANDOFF_LIBS="$(call corner_libs,$(1))" HANDOFF_SPEF=$(call HANDOFF_SPEF,$(1)) HANDOFF_CORNER=$(1) \
 	SIGNOFF_HOME=$(SIGNOFF_HOME) $(OPENROAD) -exit -no_init -threads 1 scripts/handoff_corner.tcl
 
 define corner_rules
+$(HANDOFF_WORK)/$(1)/shift.done: $(call HANDOFF_SPEF,$(1)) $(HANDOFF_WORK)/$(DESIGN)_shift.nodrive.sdc \
+		scripts/handoff_corner.tcl scripts/handoff_shift_checks.tcl scripts/handoff_tables.tcl $(call corner_libs,$(1))
 $(HANDOFF_WORK)/$(1)/corner.done: $(call HANDOFF_SPEF,$(1)) $(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc \
-		scripts/handoff_corner.tcl scripts/handoff_liberty.tcl $(call corner_libs,$(1))
+		$(HANDOFF_WORK)/$(1)/shift.done scripts/handoff_corner.tcl scripts/handoff_liberty.tcl \
+		scripts/handoff_tables.tcl $(call corner_libs,$(1))
 $(HANDOFF_CHECK)/$(1)/flat.done: $(call HANDOFF_SPEF,$(1)) $(call HANDOFF_SDC,func) \
 		scripts/handoff_corner.tcl scripts/handoff_reset_arcs.tcl $(call corner_libs,$(1))
 
@@ -128,10 +136,18 @@ model_max := late delays for read_liberty -max
 model_min := early delays for read_liberty -min
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_rules,$(corner))))
 
+$(HANDOFF_WORK)/%/shift.done:
+	@mkdir -p $(dir $@)
+	rm -f $@
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_shift.nodrive.sdc HANDOFF_SHIFT_PORTS="$(HANDOFF_SHIFT_PORTS)" \
+		HANDOFF_SHIFT_CHECKS=$(dir $@)shift_checks.tsv \
+		$(call corner_session,$*) > $(dir $@)shift.log 2>&1 || { tail -20 $(dir $@)shift.log; exit 1; }
+	touch $@
+
 $(HANDOFF_WORK)/%/corner.done:
 	@mkdir -p $(dir $@)
 	rm -f $@
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc \
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func.nodrive.sdc HANDOFF_SHIFT_INPUTS=$(dir $@)shift_checks.tsv \
 		HANDOFF_MODEL_MAX=$(dir $@)model_max.lib HANDOFF_MODEL_MIN=$(dir $@)model_min.lib \
 		HANDOFF_ARRIVALS=$(dir $@)arrivals.tsv $(if $(filter SS FF,$*),HANDOFF_MACROS=$(dir $@)macros.tsv) \
 		$(call corner_session,$*) > $(dir $@)corner.log 2>&1 || { tail -20 $(dir $@)corner.log; exit 1; }
@@ -222,4 +238,5 @@ handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
 # The corner sessions' and the SDC reader's outputs stay for inspection.
 .SECONDARY: $(HANDOFF_WORK)/$(DESIGN).spef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(DESIGN)_$(mode).sdc $(HANDOFF_WORK)/$(DESIGN)_$(mode).nodrive.sdc) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/$(corner)/,model_max.lib model_min.lib arrivals.tsv macros.tsv))
+	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_WORK)/$(corner)/,model_max.lib model_min.lib arrivals.tsv macros.tsv \
+		shift_checks.tsv))

@@ -208,6 +208,12 @@ if {[info exists ::env(HANDOFF_REFERENCES)]} {
   reference_arrivals $::env(HANDOFF_REFERENCES)
 }
 
+# SHIFT CHECKS
+# In the shift mode's session, the arcs of the ports that only it times
+if {[info exists ::env(HANDOFF_SHIFT_CHECKS)]} {
+  source [file join [file dirname [info script]] handoff_shift_checks.tcl]
+}
+
 # LIBERTY MODELS
 # Last, because the measurement changes the port slews, loads, uncertainty
 # and exceptions.

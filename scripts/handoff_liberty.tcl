@@ -1,19 +1,10 @@
 # TABLE POINTS
-# The SDC's output load and the zero slew of its undriven ports are points
-# of every table, so that a top with those settings reads the models without
-# interpolation. The loads run from an eighth of the SDC's to eight times it.
-set clock_slews {0 20 40 80}
-set data_slews {0 10 20 40 80 160 320}
+# The slews are shared with the shift mode's session. The SDC's output load
+# is a point of every load index too, which runs from an eighth of it to
+# eight times it.
+source [file join [file dirname [info script]] handoff_tables.tcl]
 set sdc_load [format %.4f [expr {[sta::port_ext_pin_cap [lindex [all_outputs] 0] max] * 1e15}]]
 set loads [lmap factor {0.125 0.25 0.5 1 2 4 8} { format %.4f [expr {$factor * $sdc_load}] }]
-
-proc measure {pin property} {
-  set value [get_property $pin $property]
-  if {![string is double -strict $value] || abs($value) >= 1e6} {
-    error "no $property at [get_full_name $pin]"
-  }
-  return $value
-}
 
 proc net_capacitance {port side} {
   set net [[[sta::get_port_pin $port] term] net]
@@ -75,7 +66,8 @@ foreach reset $resets {
 }
 
 # Each data port belongs to the one clock that captures or launches every
-# path through it. Ports without a path (scan, held constant) get no arcs.
+# path through it. Ports without a path here (scan_en, held constant) get
+# no arcs from this session, but may take them from the shift mode's.
 set port_clock {}
 foreach port $data_inputs {
   set clocks [lsort -unique [lmap end [find_timing_paths -from $port -path_delay min_max \
@@ -299,6 +291,45 @@ foreach clock_slew $clock_slews {
         set insertion($side,$clock,$rf,$clock_slew) [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
       }
     }
+  }
+}
+
+# SHIFT ARCS
+# The inputs that the functional mode holds constant take their setup and
+# hold arcs from the shift mode's session at this corner
+# (HANDOFF_SHIFT_INPUTS), on the same slew points. A port with paths here
+# too would get two sets of arcs, so it stops the model.
+if {[info exists ::env(HANDOFF_SHIFT_INPUTS)]} {
+  set stream [open $::env(HANDOFF_SHIFT_INPUTS)]
+  set shift_clock {}
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign [split $line \t] name clock type rf data_slew clock_slew value
+    if {![string is double -strict $value] || $type ni {setup hold} || $rf ni {rise fall}} {
+      error "line not understood in $::env(HANDOFF_SHIFT_INPUTS): $line"
+    }
+    if {[dict exists $port_clock $name]} {
+      error "$name has paths in both modes"
+    }
+    dict set shift_clock $name $clock
+    set check($type,$name,$rf,$data_slew,$clock_slew) $value
+  }
+  close $stream
+  if {![dict size $shift_clock]} {
+    error "no shift arcs in $::env(HANDOFF_SHIFT_INPUTS)"
+  }
+  dict for {name clock} $shift_clock {
+    foreach type {setup hold} {
+      foreach rf {rise fall} {
+        foreach data_slew $data_slews {
+          foreach clock_slew $clock_slews {
+            if {![info exists check($type,$name,$rf,$data_slew,$clock_slew)]} {
+              error "$name: no $type $rf value at $data_slew and $clock_slew ps in $::env(HANDOFF_SHIFT_INPUTS)"
+            }
+          }
+        }
+      }
+    }
+    dict set port_clock $name $clock
   }
 }
 
