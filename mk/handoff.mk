@@ -3,8 +3,9 @@
 #                           late and an early Liberty model a corner, one SDC a mode and the
 #                           macro clock table, all into $(BUILD_DIR)/handoff
 #   handoff-spef-compare    the hand-off SPEF against sign-off's (SPEF_REFERENCE)
-#   handoff-liberty-check   each corner's models at a small top against the flat netlist and SPEF
-#   handoff-liberty-selftest  the check must refuse models with one arc spoiled
+#   handoff-liberty-check   each corner's models at a small top against the flat netlist and SPEF,
+#                           in the functional mode and, for scan_en, in the shift mode
+#   handoff-liberty-selftest  the check must refuse models with one arc spoiled or missing
 # Each timing session holds one corner and one thread; make -j 3 runs the
 # corners side by side.
 HANDOFF         := $(WORK_HOME)/handoff
@@ -122,6 +123,8 @@ $(HANDOFF_WORK)/$(1)/corner.done: $(call HANDOFF_SPEF,$(1)) $(HANDOFF_WORK)/$(DE
 		scripts/handoff_tables.tcl $(call corner_libs,$(1))
 $(HANDOFF_CHECK)/$(1)/flat.done: $(call HANDOFF_SPEF,$(1)) $(call HANDOFF_SDC,func) \
 		scripts/handoff_corner.tcl scripts/handoff_reset_arcs.tcl $(call corner_libs,$(1))
+$(HANDOFF_CHECK)/$(1)/shift/flat.done: $(call HANDOFF_SPEF,$(1)) $(call HANDOFF_SDC,shift) \
+		scripts/handoff_corner.tcl $(call corner_libs,$(1))
 
 # The model's first comment names its target; nothing in it names a date or
 # a path.
@@ -177,7 +180,9 @@ $(HANDOFF)/macro_clock.txt: $(HANDOFF_WORK)/SS/macros.tsv $(HANDOFF_WORK)/FF/mac
 # of rounding at every corner. The tolerance leaves room for the timer's
 # incremental rounding on another layout and stays under the 2 ps that the
 # release asks for. A model with the wrong corner's delays is off by 100 ps
-# and more.
+# and more. In the shift mode the same top reads the hand-off SDC of that
+# mode, and only HANDOFF_SHIFT_PORTS are compared, each of which must be
+# timed on both sides: the other ports' arcs are the functional mode's.
 LIBERTY_TOLERANCE ?= 0.5
 
 $(HANDOFF_CHECK)/%/flat.done:
@@ -185,6 +190,13 @@ $(HANDOFF_CHECK)/%/flat.done:
 	rm -f $@
 	HANDOFF_SDC=$(call HANDOFF_SDC,func) HANDOFF_PORTS=$(dir $@)ports.tsv HANDOFF_REFERENCES=$(dir $@)references.tsv \
 		HANDOFF_RESET_ARCS=$(dir $@)reset_arcs.tsv \
+		$(call corner_session,$*) > $(dir $@)flat.log 2>&1 || { tail -20 $(dir $@)flat.log; exit 1; }
+	touch $@
+
+$(HANDOFF_CHECK)/%/shift/flat.done:
+	@mkdir -p $(dir $@)
+	rm -f $@
+	HANDOFF_SDC=$(call HANDOFF_SDC,shift) HANDOFF_PORTS=$(dir $@)ports.tsv HANDOFF_REFERENCES=$(dir $@)references.tsv \
 		$(call corner_session,$*) > $(dir $@)flat.log 2>&1 || { tail -20 $(dir $@)flat.log; exit 1; }
 	touch $@
 
@@ -196,6 +208,13 @@ liberty_check = env CHECK_MODEL_MAX=$(1) CHECK_MODEL_MIN=$(2) CHECK_NETLIST=$(RE
 	CHECK_CORNER=$(4) CHECK_TOLERANCE=$(LIBERTY_TOLERANCE) CHECK_WORK=$(5) CHECK_REPORT=$(5)/table.txt \
 	$(STA) -no_init -exit -threads 1 scripts/handoff_liberty_check.tcl
 
+# The same in the shift mode, with the shift flat folder
+shift_liberty_check = env CHECK_MODEL_MAX=$(1) CHECK_MODEL_MIN=$(2) CHECK_NETLIST=$(RELEASE_NETLIST) \
+	CHECK_SDC=$(call HANDOFF_SDC,shift) CHECK_REFERENCES=$(3)/references.tsv CHECK_FLAT=$(3)/ports.tsv \
+	CHECK_MODE=shift CHECK_PORTS="$(HANDOFF_SHIFT_PORTS)" \
+	CHECK_CORNER=$(4) CHECK_TOLERANCE=$(LIBERTY_TOLERANCE) CHECK_WORK=$(5) CHECK_REPORT=$(5)/table.txt \
+	$(STA) -no_init -exit -threads 1 scripts/handoff_liberty_check.tcl
+
 $(HANDOFF_CHECK)/%/check.done: $(HANDOFF_CHECK)/%/flat.done $(call HANDOFF_LIB,%) scripts/handoff_liberty_check.tcl \
 		scripts/handoff_reset_arcs.tcl
 	rm -f $@
@@ -203,13 +222,21 @@ $(HANDOFF_CHECK)/%/check.done: $(HANDOFF_CHECK)/%/flat.done $(call HANDOFF_LIB,%
 		> $(HANDOFF_CHECK)/$*/check.log 2>&1; status=$$?; grep -v '^Warning' $(HANDOFF_CHECK)/$*/check.log; exit $$status
 	touch $@
 
-handoff-liberty-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner)/check.done)
+$(HANDOFF_CHECK)/%/shift/check.done: $(HANDOFF_CHECK)/%/shift/flat.done $(call HANDOFF_LIB,%) \
+		scripts/handoff_liberty_check.tcl
+	rm -f $@
+	@$(call shift_liberty_check,$(word 1,$(call HANDOFF_LIB,$*)),$(word 2,$(call HANDOFF_LIB,$*)),$(HANDOFF_CHECK)/$*/shift,$*,$(HANDOFF_CHECK)/$*/shift) \
+		> $(HANDOFF_CHECK)/$*/shift/check.log 2>&1; status=$$?; grep -v '^Warning' $(HANDOFF_CHECK)/$*/shift/check.log; exit $$status
+	touch $@
+
+handoff-liberty-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner)/check.done $(HANDOFF_CHECK)/$(corner)/shift/check.done)
 
 # Copies of the SS models with the clock-to-output of coef_last raised by
 # 50 ps must fail the check on that port, for setup by the late model and
 # for hold by the early one; copies with the delay from rst_n to dec_valid
-# raised by 50 ps must fail it on that reset arc, latest and earliest.
-handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
+# raised by 50 ps must fail it on that reset arc, latest and earliest; copies
+# without scan_en's setup and hold arcs must fail the shift check on both.
+handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(HANDOFF_CHECK)/SS/shift/flat.done $(call HANDOFF_LIB,SS)
 	@mkdir -p $(HANDOFF_CHECK)/selftest
 	python3 scripts/spoil_liberty.py $(word 1,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/$(DESIGN)_max.lib coef_last 50
 	python3 scripts/spoil_liberty.py $(word 2,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/$(DESIGN)_min.lib coef_last 50
@@ -234,6 +261,18 @@ handoff-liberty-selftest: $(HANDOFF_CHECK)/SS/flat.done $(call HANDOFF_LIB,SS)
 		{ grep -v '^Warning' $(HANDOFF_CHECK)/selftest/reset/check.log; echo "FAIL: the check failed for another reason"; exit 1; }
 	@grep "^  rst_n\|^FAIL" $(HANDOFF_CHECK)/selftest/reset/check.log
 	@echo "PASS: the Liberty check refused the spoiled reset arc"
+	@mkdir -p $(HANDOFF_CHECK)/selftest/shift
+	python3 scripts/drop_liberty_checks.py $(word 1,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/shift/$(DESIGN)_max.lib scan_en
+	python3 scripts/drop_liberty_checks.py $(word 2,$(call HANDOFF_LIB,SS)) $(HANDOFF_CHECK)/selftest/shift/$(DESIGN)_min.lib scan_en
+	@if $(call shift_liberty_check,$(HANDOFF_CHECK)/selftest/shift/$(DESIGN)_max.lib,$(HANDOFF_CHECK)/selftest/shift/$(DESIGN)_min.lib,$(HANDOFF_CHECK)/SS/shift,SS,$(HANDOFF_CHECK)/selftest/shift) \
+		> $(HANDOFF_CHECK)/selftest/shift/check.log 2>&1; then \
+		echo "FAIL: the Liberty check passed a model without scan_en's arcs"; exit 1; fi
+	@grep -q "^  scan_en max: flat slack .* none in the model" $(HANDOFF_CHECK)/selftest/shift/check.log && \
+		grep -q "^  scan_en min: flat slack .* none in the model" $(HANDOFF_CHECK)/selftest/shift/check.log && \
+		grep -q "^FAIL handoff-liberty-check SS shift: 2 port slacks and 0 reset arcs differ by more than the tolerance" $(HANDOFF_CHECK)/selftest/shift/check.log || \
+		{ grep -v '^Warning' $(HANDOFF_CHECK)/selftest/shift/check.log; echo "FAIL: the check failed for another reason"; exit 1; }
+	@grep "^  scan_en\|^FAIL" $(HANDOFF_CHECK)/selftest/shift/check.log
+	@echo "PASS: the Liberty check refused the model without scan_en's arcs"
 
 # The corner sessions' and the SDC reader's outputs stay for inspection.
 .SECONDARY: $(HANDOFF_WORK)/$(DESIGN).spef \

@@ -102,7 +102,17 @@ foreach reset $resets {
 
 # COMPARISON
 # Each port's worst setup and hold slack in the models against the flat
-# netlist's, with the worst difference of each port group.
+# netlist's, with the worst difference of each port group. Where CHECK_PORTS
+# names ports, only those are compared, and each must be timed on both sides
+# for setup and hold.
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set label [expr {$mode eq "func" ? $::env(CHECK_CORNER) : "$::env(CHECK_CORNER) $mode"}]
+set required [expr {[info exists ::env(CHECK_PORTS)] ? $::env(CHECK_PORTS) : {}}]
+foreach port $required {
+  if {![llength [get_ports -quiet $port]]} {
+    error "no port $port in the top"
+  }
+}
 set flat {}
 set stream [open $::env(CHECK_FLAT)]
 foreach line [split [string trim [read $stream]] \n] {
@@ -122,6 +132,10 @@ foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_na
   if {[dict exists $excluded $port]} {
     continue
   }
+  if {[llength $required] && $port ni $required} {
+    dict set excluded $port "compared in the functional mode"
+    continue
+  }
   regsub {\[\d+\]$} $port {} group
   foreach side {max min} {
     set model [get_property [get_ports $port] slack_$side]
@@ -129,6 +143,8 @@ foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_na
     if {![dict exists $flat $port $side]} {
       if {$timed} {
         lappend failures [format "%s %s: model %.2f ps, none in the flat timing" $port $side $model]
+      } elseif {$port in $required} {
+        lappend failures "$port $side: none in the flat timing nor in the model"
       }
       continue
     }
@@ -154,18 +170,26 @@ foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_na
 
 # Each reset's delay to each output in the models against the flat
 # netlist's, latest and earliest, with the worst difference of each reset.
+# The shift mode's comparison leaves them to the functional one's, which has
+# a table of them (CHECK_RESET_ARCS).
 set flat_arcs {}
-set stream [open $::env(CHECK_RESET_ARCS)]
-foreach line [split [string trim [read $stream]] \n] {
-  lassign [split $line \t] reset port side delay
-  if {![string is double -strict $delay]} {
-    error "line not understood in $::env(CHECK_RESET_ARCS): $line"
+if {[info exists ::env(CHECK_RESET_ARCS)]} {
+  set stream [open $::env(CHECK_RESET_ARCS)]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign [split $line \t] reset port side delay
+    if {![string is double -strict $delay]} {
+      error "line not understood in $::env(CHECK_RESET_ARCS): $line"
+    }
+    dict set flat_arcs [list $reset $port $side] $delay
   }
-  dict set flat_arcs [list $reset $port $side] $delay
-}
-close $stream
-if {[llength $resets] && ![dict size $flat_arcs]} {
-  error "no reset arcs in $::env(CHECK_RESET_ARCS)"
+  close $stream
+  if {[llength $resets] && ![dict size $flat_arcs]} {
+    error "no reset arcs in $::env(CHECK_RESET_ARCS)"
+  }
+} elseif {$mode eq "func"} {
+  error "the functional mode's comparison needs CHECK_RESET_ARCS"
+} else {
+  set model_arcs {}
 }
 set arc_groups {}
 set arc_failures 0
@@ -200,8 +224,24 @@ foreach key [lsort -unique [concat [dict keys $flat_arcs] [dict keys $model_arcs
   }
 }
 
+# The ports left out, a bus as one entry with its count of bits
+proc summary {excluded} {
+  set groups {}
+  dict for {port reason} $excluded {
+    regsub {\[\d+\]$} $port {} group
+    dict lappend groups [list $group $reason] $port
+  }
+  set lines {}
+  dict for {key ports} $groups {
+    lassign $key group reason
+    lappend lines [expr {[llength $ports] > 1 ? $group : [lindex $ports 0]}] \
+      [expr {[llength $ports] > 1 ? "[llength $ports] bits, $reason" : $reason}]
+  }
+  return $lines
+}
+
 set out [open $::env(CHECK_REPORT) w]
-puts $out [format "Liberty models against flat timing with derates, %s, tolerance %s ps" $::env(CHECK_CORNER) $tolerance]
+puts $out [format "Liberty models against flat timing with derates, %s, tolerance %s ps" $label $tolerance]
 puts $out [format "%-16s %-5s %5s %12s %12s %12s" group check ports "flat (ps)" "model (ps)" "worst diff"]
 foreach key [lsort [dict keys $groups]] {
   lassign $key group side
@@ -216,7 +256,7 @@ foreach key [lsort [dict keys $arc_groups]] {
   puts $out [format "%-16s %-5s %5d %12.2f %12.2f %+12.2f" $reset [expr {$side eq "max" ? "late" : "early"}] \
     $count $worst_flat $worst_model $worst_difference]
 }
-puts $out "Not compared: [join [lmap {port reason} $excluded { string cat "$port ($reason)" }] {, }]"
+puts $out "Not compared: [join [lmap {port reason} [summary $excluded] { string cat "$port ($reason)" }] {, }]"
 close $out
 set stream [open $::env(CHECK_REPORT)]
 puts [read $stream]
@@ -225,8 +265,12 @@ foreach failure [lrange $failures 0 19] {
   puts "  $failure"
 }
 if {[llength $failures]} {
-  puts "FAIL handoff-liberty-check $::env(CHECK_CORNER): [expr {[llength $failures] - $arc_failures}] port slacks\
+  puts "FAIL handoff-liberty-check $label: [expr {[llength $failures] - $arc_failures}] port slacks\
     and $arc_failures reset arcs differ by more than the tolerance"
   exit 1
 }
-puts "PASS handoff-liberty-check $::env(CHECK_CORNER): $compared port slacks and $arcs_compared reset arcs within $tolerance ps"
+if {!$compared} {
+  puts "FAIL handoff-liberty-check $label: no port slack compared"
+  exit 1
+}
+puts "PASS handoff-liberty-check $label: $compared port slacks and $arcs_compared reset arcs within $tolerance ps"
