@@ -150,6 +150,14 @@ instance as well would move the block's output slacks by about 20 ps at SS.
 A top that reads the late model alone times output hold with the late
 delays, which is optimistic by the difference given above.
 
+``scan_en`` has setup and hold arcs related to ``clk``, measured in a session
+of the shift mode at each corner, and every other pin's arcs are the
+functional mode's. The shift mode times ``scan_en`` with 8 ns of the 10 ns
+cycle outside the block and both clocks on the same edges, so the arcs also
+cover its loads on ``ring_clk`` (chain 0 and the ring node's clock gates).
+``make handoff-liberty-check`` compares ``scan_en``'s slack through the models
+with the flat netlist in the shift mode too.
+
 The resets' setup arcs hold the path and the register's margin without clock
 latency, because the hand-off SDC bounds both resets with ``set_max_delay
 -ignore_clock_latency``. A top that times the resets as ordinary clocked

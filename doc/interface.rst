@@ -724,8 +724,10 @@ ended. With both resets, each port follows its own reset.
 Scan
 ----
 
-In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
-10 ns. Scan flops have an inverting output, so each chain inverts the data at
+In shift mode ``scan_mode`` is 1, both clocks run at 10 ns on the same
+edges, and ``scan_en`` is 1 while the chains shift. ``scan_en`` is synchronous
+to ``clk`` in this mode. It must settle within 8 ns of a rising edge and may
+change no earlier than that edge. Scan flops have an inverting output, so each chain inverts the data at
 every flop. ``scan_mode`` bypasses the reset synchronizers, so that ``rst_n``
 and ``ring_rst_n`` act directly. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. In functional mode ``scan_out`` carries no meaning.

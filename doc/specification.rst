@@ -546,7 +546,8 @@ Modes and scan
 --------------
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift`` holds
-both at 1 and runs both clocks at 10 ns. Every flop is a scan flop (SDFHx1,
+``scan_mode`` at 1, runs both clocks at 10 ns on the same edges and times
+``scan_en`` against ``clk`` like a data input. Every flop is a scan flop (SDFHx1,
 with an inverting output), in separate chains for ``ring_clk`` (chain 0) and
 ``clk`` (chains 1 to 63 with three lanes), at most 300 flops a chain, stitched by location after
 global placement. The reset synchronizers stay out of the chains, and no chain
@@ -714,6 +715,17 @@ the decision port, 500 ps on levels, 350 ps on coefficients and 4 ns on the
 ring. Each input enters a register, and each output leaves one, except the
 four handshake outputs that pass the reset AND and the three ready inputs
 that drive one level of logic into their port register's enable.
+
+In mode ``shift`` the data and scan ports have 4 ns of the 10 ns cycle
+outside the block, and ``scan_en`` has 8 ns, with a minimum of 0. At the chip
+``scan_en`` passes a tree of its own to every block, so it takes more of the
+cycle outside. Inside, the stitch builds a tree by location to 15,621 enables
+in rdoq (15,341 scan flops and 280 clock-gate test enables), BUFx4 at a
+fanout of 20 in four levels. On rdoq's placed layout (``make scan-en-report``
+before the release 1.4 layout) the latest enable arrives 925.5 ps after the
+pin at SS. With 73 ps of setup and 30 ps of
+uncertainty the block needs about 1.03 ns, and the 2 ns left inside are about
+twice that. The earliest enable arrives 270.7 ps after the pin at FF.
 
 Reset bound
 ~~~~~~~~~~~
