@@ -93,7 +93,8 @@ module rdoq
   logic [4*LANES-1:0]   blk_type;
   logic                 step_valid;
   logic [63:0]          step_data;
-  logic [LANES-1:0]     credit_return;
+  logic [LANES-1:0]     column_done;
+  logic                 sink_wait;
   logic                 step_req;
   logic [1:0]           step_bank;
   logic [7:0]           step_addr;
@@ -122,7 +123,8 @@ module rdoq
     .blk_type      (blk_type),
     .step_valid    (step_valid),
     .step_data     (step_data),
-    .credit_return (credit_return),
+    .column_done   (column_done),
+    .sink_wait     (sink_wait),
     .step_req      (step_req),
     .step_bank     (step_bank),
     .step_addr     (step_addr),
@@ -133,8 +135,8 @@ module rdoq
   assign res_ready = front_ready & rst_n;
 
   // CORNER STAGE
-  // The far lanes get the broadcast and return their credits through one
-  // more register. The front end counts a slot free only on arrival.
+  // The far lanes get the broadcast and return their column pulses through
+  // one more register.
   logic [LANES-1:0]     lane_beat_valid;
   logic [LANES-1:0]     lane_beat_first;
   logic [LANES-1:0]     lane_beat_last;
@@ -145,7 +147,7 @@ module rdoq
   logic [3:0]           lane_blk_type [LANES];
   logic [LANES-1:0]     lane_step_valid;
   logic [63:0]          lane_step_data [LANES];
-  logic [LANES-1:0]     lane_credit_return;
+  logic [LANES-1:0]     lane_column_done;
 
   for (genvar i = 0; i < LANES; i++) begin : gen_corner
     if ((i == 0) || (i == LANES - 1)) begin : gen_far
@@ -153,11 +155,11 @@ module rdoq
         if (rst) begin
           lane_beat_valid[i] <= 1'b0;
           lane_step_valid[i] <= 1'b0;
-          credit_return[i] <= 1'b0;
+          column_done[i] <= 1'b0;
         end else begin
           lane_beat_valid[i] <= beat_valid;
           lane_step_valid[i] <= step_valid;
-          credit_return[i] <= lane_credit_return[i];
+          column_done[i] <= lane_column_done[i];
         end
       end
 
@@ -182,7 +184,7 @@ module rdoq
       assign lane_blk_type[i] = blk_type[4*i +: 4];
       assign lane_step_valid[i] = step_valid;
       assign lane_step_data[i] = step_data;
-      assign credit_return[i] = lane_credit_return[i];
+      assign column_done[i] = lane_column_done[i];
     end
   end
 
@@ -359,7 +361,7 @@ module rdoq
       .blk_type      (lane_blk_type[i]),
       .step_valid    (lane_step_valid[i]),
       .step_data     (lane_step_data[i]),
-      .credit_return (lane_credit_return[i]),
+      .column_done   (lane_column_done[i]),
       .cfg_eob_cost  (cfg_eob_cost),
       .cfg_skip_cost (cfg_skip_cost),
       .cfg_over_cost (cfg_over_cost),
@@ -400,6 +402,7 @@ module rdoq
   logic [31:0]          win_step;
   logic                 win_size;
   logic                 dec_valid_q;
+  logic                 push_wait;
 
   rdoq_compare u_compare (
     .clk           (clk),
@@ -425,7 +428,8 @@ module rdoq
     .win_size      (win_size),
     .dec_valid     (dec_valid_q),
     .dec_ready     (dec_ready),
-    .dec_record    (dec_record)
+    .dec_record    (dec_record),
+    .push_wait     (push_wait)
   );
 
   assign dec_valid = dec_valid_q & rst_n;
@@ -433,6 +437,7 @@ module rdoq
   // OUTPUT
   logic lvl_valid_q;
   logic coef_valid_q;
+  logic read_wait;
 
   rdoq_output u_output (
     .clk           (clk),
@@ -459,8 +464,12 @@ module rdoq
     .coef_valid    (coef_valid_q),
     .coef_ready    (coef_ready),
     .coef_last     (coef_last),
-    .coef_data     (coef_data)
+    .coef_data     (coef_data),
+    .read_wait     (read_wait)
   );
+
+  // Both flags leave registers in the corner square, beside the front end.
+  assign sink_wait = push_wait | read_wait;
 
   assign lvl_valid = lvl_valid_q & rst_n;
   assign coef_valid = coef_valid_q & rst_n;

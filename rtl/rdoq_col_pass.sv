@@ -27,7 +27,8 @@ module rdoq_col_pass (
   output logic         col_flip,
   output logic [5:0]   col_tag,
   output logic [127:0] col_data,
-  input  logic         col_gnt
+  input  logic         col_gnt,
+  output logic         column_done      // the block's last column went to the kernel
 );
 
   // BLOCK STATE
@@ -129,6 +130,14 @@ module rdoq_col_pass (
         gap <= gap - 2'd1;
       end
       data_valid <= first_go || second_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_done <= 1'b0;
+    end else begin
+      column_done <= issue && column == 2'd3 && (second || !size);
     end
   end
 

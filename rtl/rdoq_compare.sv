@@ -34,7 +34,10 @@ module rdoq_compare
   // decision port
   output logic                 dec_valid,
   input  logic                 dec_ready,
-  output logic [47:0]          dec_record
+  output logic [47:0]          dec_record,
+
+  // admission
+  output logic                 push_wait        // a decided record found no room
 );
 
   localparam int LEVELS = $clog2(LANES);
@@ -202,6 +205,14 @@ module rdoq_compare
         slot_release[2*i]   <= push & !best[i] & !rep_slot[i];
         slot_release[2*i+1] <= push & !best[i] & rep_slot[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_wait <= 1'b0;
+    end else begin
+      push_wait <= decided & !push;
     end
   end
 

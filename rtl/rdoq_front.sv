@@ -27,7 +27,8 @@ module rdoq_front
   output logic [4*LANES-1:0]   blk_type,
   output logic                 step_valid,
   output logic [63:0]          step_data,
-  input  logic [LANES-1:0]     credit_return,
+  input  logic [LANES-1:0]     column_done,
+  input  logic                 sink_wait,
 
   // step read from rate copy A
   output logic                 step_req,
@@ -38,20 +39,25 @@ module rdoq_front
 );
 
   // ADMISSION CONSTANTS
-  // Cycles from a block's first beat, measured on the lanes: WALK is the
-  // walk's occupancy when the block waits behind another, ALONE the end of
-  // its walk when it does not (vertical class, the slowest), TURN the cycles
-  // from the end of a walk until the output stage frees its level slot, and
-  // REPORT the cycles from the end of a walk to the record.
+  // Cycles counted in the front end. A walk ends when the last lane issues
+  // scan index 0. ALONE is that end for a lone block of the vertical class,
+  // the slowest, from its first beat at full rate; WALK the end of a walk
+  // after the end of the walk before it; PUSH the end of a walk to the push
+  // of its record; READ the push to the release of the winner's level slot
+  // by an idle output stage; REPORT the end of a walk to the record, counted
+  // as the latency is; and SLOT the latest release of the level slot of the
+  // block two before, from a new block's first beat.
   localparam int BEATS_8 = 16;
   localparam int BEATS_4 = 4;
-  localparam int WALK_8 = 66;
-  localparam int WALK_4 = 36;
-  localparam int ALONE_8 = 105;
-  localparam int ALONE_4 = 31;
-  localparam int TURN_8 = 50;
-  localparam int TURN_4 = 40;
-  localparam int REPORT = 18;
+  localparam int ALONE_8 = 108;
+  localparam int ALONE_4 = 35;
+  localparam int WALK_8 = 64;
+  localparam int WALK_4 = 16;
+  localparam int PUSH = 13;
+  localparam int READ_8 = 20;
+  localparam int READ_4 = 8;
+  localparam int REPORT = 15;
+  localparam int SLOT = 18;
   localparam int WINDOW = 108;
   localparam int LIMIT_8 = WINDOW + BEATS_8 - 1 - REPORT - WALK_8;
   localparam int LIMIT_4 = WINDOW + BEATS_4 - 1 - REPORT - WALK_4;
@@ -195,76 +201,95 @@ module rdoq_front
   assign step_bank = step_qidx[1:0];
   assign step_addr = {2'b10, step_qidx[7:2]};
 
-  // ROW SLOT CREDITS
-  // Returns from the far lanes arrive one cycle late through the corner
-  // stage. A slot is counted free only once its return has arrived.
-  logic [1:0] credits [LANES];
-  logic [1:0] credits_next [LANES];
-  logic       credits_ok;
+  // COLUMN RETURNS
+  // A first beat waits until every lane has issued the last column of the
+  // block before it. Rows take the kernel ahead of columns, so a new block's
+  // rows would hold back that block's column pass and its walk. Returns from
+  // the far lanes arrive one cycle late through the corner stage.
+  logic [LANES-1:0] column_wait;
+  logic [LANES-1:0] column_wait_next;
 
-  always_comb begin
-    credits_ok = 1'b1;
-    for (int i = 0; i < LANES; i++) begin
-      credits_next[i] = credits[i] - {1'b0, block_start} + {1'b0, credit_return[i]};
-      if (credits_next[i] == 2'd0) begin
-        credits_ok = 1'b0;
-      end
-    end
-  end
+  assign column_wait_next = block_start ? '1 : (column_wait & ~column_done);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (rst) begin
-        credits[i] <= 2'd2;
-      end else begin
-        credits[i] <= credits_next[i];
-      end
+    if (rst) begin
+      column_wait <= '0;
+    end else begin
+      column_wait <= column_wait_next;
     end
   end
 
-  // WALK-FREE PREDICTION
-  // free_at counts down the cycles until every lane's walk is free of the
-  // blocks already accepted, and slot_last and slot_before until the level
-  // slots of the last two blocks are free again. Each lane has two level
-  // slots, so a walk also waits for the slot of the block two before it.
+  // WALK AND SLOT PREDICTION
+  // free_at counts the cycles until every lane's walk is free of the blocks
+  // already accepted, and slot_last and slot_before until the output stage
+  // frees the level slots of the last two blocks. The output stage serves
+  // one winner at a time, so a slot is freed no earlier than the one before.
+  //
+  // The counts hold while the comparator cannot push a record or the output
+  // stage falls behind (sink_wait), since every later step waits as long.
+  // alone_at counts the cycles until the newest block's walk can end on its
+  // own data, and holds while one of its beats is missing; its walk and its
+  // slot cannot end earlier.
   logic [FREE_BITS-1:0] free_at;
   logic [FREE_BITS-1:0] slot_last;
   logic [FREE_BITS-1:0] slot_before;
+  logic [FREE_BITS-1:0] alone_at;
   logic [FREE_BITS-1:0] free_at_next;
   logic [FREE_BITS-1:0] slot_last_next;
   logic [FREE_BITS-1:0] slot_before_next;
+  logic [FREE_BITS-1:0] alone_at_next;
   logic [FREE_BITS-1:0] walk_end;
   logic [FREE_BITS-1:0] walk_queue;
-  logic [FREE_BITS-1:0] walk_slot;
+  logic [FREE_BITS-1:0] release_at;
+  logic [FREE_BITS-1:0] release_queue;
+  logic [FREE_BITS-1:0] release_output;
+  logic                 gap;
+  logic                 walk_hold;
 
   function automatic logic [FREE_BITS-1:0] count_down(input logic [FREE_BITS-1:0] value);
     return (value != '0) ? value - 1'b1 : value;
   endfunction
 
+  assign gap = !first & !take;
+  assign walk_hold = sink_wait | (gap & (free_at == alone_at));
+
+  // The release candidates are formed beside the walk's, not after it.
   always_comb begin
     if (in_size) begin
       walk_queue = free_at + FREE_BITS'(WALK_8);
-      walk_slot = slot_before + FREE_BITS'(WALK_8);
       walk_end = FREE_BITS'(ALONE_8);
+      release_queue = free_at + FREE_BITS'(WALK_8 + PUSH + READ_8);
+      release_output = slot_last + FREE_BITS'(READ_8);
+      release_at = FREE_BITS'(ALONE_8 + PUSH + READ_8);
     end else begin
       walk_queue = free_at + FREE_BITS'(WALK_4);
-      walk_slot = slot_before + FREE_BITS'(WALK_4);
       walk_end = FREE_BITS'(ALONE_4);
+      release_queue = free_at + FREE_BITS'(WALK_4 + PUSH + READ_4);
+      release_output = slot_last + FREE_BITS'(READ_4);
+      release_at = FREE_BITS'(ALONE_4 + PUSH + READ_4);
     end
     if (walk_queue > walk_end) begin
       walk_end = walk_queue;
     end
-    if (walk_slot > walk_end) begin
-      walk_end = walk_slot;
+    if (release_queue > release_at) begin
+      release_at = release_queue;
     end
+    if (release_output > release_at) begin
+      release_at = release_output;
+    end
+  end
+
+  always_comb begin
     if (block_start) begin
       free_at_next = walk_end;
-      slot_last_next = walk_end + (in_size ? FREE_BITS'(TURN_8) : FREE_BITS'(TURN_4));
-      slot_before_next = count_down(slot_last);
+      slot_last_next = release_at;
+      slot_before_next = sink_wait ? slot_last : count_down(slot_last);
+      alone_at_next = in_size ? FREE_BITS'(ALONE_8) : FREE_BITS'(ALONE_4);
     end else begin
-      free_at_next = count_down(free_at);
-      slot_last_next = count_down(slot_last);
-      slot_before_next = count_down(slot_before);
+      free_at_next = walk_hold ? free_at : count_down(free_at);
+      slot_last_next = walk_hold ? slot_last : count_down(slot_last);
+      slot_before_next = sink_wait ? slot_before : count_down(slot_before);
+      alone_at_next = gap ? alone_at : count_down(alone_at);
     end
   end
 
@@ -273,10 +298,12 @@ module rdoq_front
       free_at <= '0;
       slot_last <= '0;
       slot_before <= '0;
+      alone_at <= '0;
     end else begin
       free_at <= free_at_next;
       slot_last <= slot_last_next;
       slot_before <= slot_before_next;
+      alone_at <= alone_at_next;
     end
   end
 
@@ -289,12 +316,14 @@ module rdoq_front
   logic ready_next;
 
   assign small_waiting = in_valid & !in_ready & !in_size;
-  // A new block's walk ends after the queue and after the level slot of the
-  // block two before it, so both must be due within the limit.
-  assign admit = credits_ok
-               && (((free_at_next <= FREE_BITS'(LIMIT_8)) && (slot_before_next <= FREE_BITS'(LIMIT_8)))
-                   || (small_waiting && (free_at_next <= FREE_BITS'(LIMIT_4))
-                       && (slot_before_next <= FREE_BITS'(LIMIT_4))));
+  // A new block's walk ends after the queue, within the limit of its size.
+  // The level slot of the block two before must be free before the new
+  // block's own slot is needed and before its first tile read, which would
+  // take the transpose buffer from that slot's last level reads.
+  assign admit = (column_wait_next == '0)
+               && (slot_before_next <= FREE_BITS'(SLOT))
+               && ((free_at_next <= FREE_BITS'(LIMIT_8))
+                   || (small_waiting && (free_at_next <= FREE_BITS'(LIMIT_4))));
 
   always_comb begin
     if (beats_left_next >= 4'd2) begin

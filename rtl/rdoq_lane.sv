@@ -19,7 +19,7 @@ module rdoq_lane #(
   input  logic [3:0]        blk_type,
   input  logic              step_valid,
   input  logic [63:0]       step_data,
-  output logic              credit_return,
+  output logic              column_done,
 
   // configuration
   input  logic [28*16-1:0]  cfg_eob_cost,
@@ -95,7 +95,7 @@ module rdoq_lane #(
     .blk_type        (blk_type),
     .step_valid      (step_valid),
     .step_data       (step_data),
-    .credit_return   (credit_return),
+    .column_done     (column_done),
     .tw_en           (tw_en),
     .tw_addr         (tw_addr),
     .tw_data         (tw_data),

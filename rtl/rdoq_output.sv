@@ -34,7 +34,10 @@ module rdoq_output
   output logic                 coef_valid,
   input  logic                 coef_ready,
   output logic                 coef_last,
-  output logic [79:0]          coef_data
+  output logic [79:0]          coef_data,
+
+  // admission
+  output logic                 read_wait        // the stage fell behind its schedule
 );
 
   localparam logic [19:0] COEF_MAX = 20'h7FFFF;
@@ -174,6 +177,30 @@ module rdoq_output
         slot_release[2*i]   <= lane[i] & land & arrive_last & !slot;
         slot_release[2*i+1] <= lane[i] & land & arrive_last & slot;
       end
+    end
+  end
+
+  // SCHEDULE
+  // From its first landing a winner's words land one a cycle. Every cycle
+  // without a landing before the last word, and every cycle in which a full
+  // skid entry holds a captured word or a new winner, delays the release of
+  // this slot and of every later one by a cycle.
+  logic landing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      landing <= 1'b0;
+      read_wait <= 1'b0;
+    end else begin
+      if (win_take) begin
+        landing <= 1'b0;
+      end else if (land & arrive_last) begin
+        landing <= 1'b0;
+      end else if (read_pipe[1]) begin
+        landing <= 1'b1;
+      end
+      read_wait <= capture_stuck | (win_valid & !active & coef_skid_valid)
+                 | ((landing | read_pipe[1]) & !land);
     end
   end
 

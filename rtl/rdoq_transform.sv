@@ -13,7 +13,7 @@ module rdoq_transform (
   input  logic [3:0]   blk_type,
   input  logic         step_valid,
   input  logic [63:0]  step_data,
-  output logic         credit_return,
+  output logic         column_done,
   output logic         tw_en,
   output logic [5:0]   tw_addr,
   output logic [63:0]  tw_data,
@@ -141,10 +141,9 @@ module rdoq_transform (
     .col_flip        (col_flip),
     .col_tag         (col_tag),
     .col_data        (col_data),
-    .col_gnt         (kernel_ready && !row_issue)
+    .col_gnt         (kernel_ready && !row_issue),
+    .column_done     (column_done)
   );
-
-  assign credit_return = slot_done;
 
   // KERNEL
   // Rows go first, from the row pass's skid when one is waiting; a column takes a cycle without a
