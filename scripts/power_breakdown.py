@@ -517,7 +517,7 @@ def main():
             f"The walk placed {backward} cells. The {forward} cells that reach no register (the logic in front "
             "of the output ports) take the unit of the nearest register that drives them, and the "
             f"{left} cells that neither walk reached are Other. Other also holds the lanes' own output registers, "
-            "the credit return and the reset synchronizers. The clock tree and the macros are left out of the "
+            "the column returns and the reset synchronizers. The clock tree and the macros are left out of the "
             "unit table, and the macros follow it.", ""]
     out += table(["Unit", "Flops", "Flops mW", "Data path cells", "Data path mW", "Hold buffers",
                   "Hold mW", "Clock gates mW", "Total mW"], rows_b)
