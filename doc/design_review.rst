@@ -38,8 +38,10 @@ of its closure.
      - A saturated input at ``E = 64`` queues up to four blocks, and a record
        leaves about 230 cycles after its last beat.
      - high
-     - Admission control with per-lane credits and the walk-free prediction.
-     - ``latency`` (saturated stream, ``latency_cycles``)
+     - Admission control: the lanes' column pulses and a walk-free
+       prediction that holds while the lanes fall behind (row F2).
+     - ``latency`` (saturated stream, ``latency_cycles``) and the admission
+       tests of row F2
    * - R4
      - The column kernel makes 8 records a cycle and the buffer takes 2, so
        position (7,7) is written last and the record leaves after about 125
@@ -410,3 +412,65 @@ at TT on sign-off's workload.
      - One ``rebuilt`` entry a view in ``signoff/rdoq4.toml``.
      - ``signoff run signoff/rdoq4.toml --only rebuilt`` (8 of 8) before the
        record run
+
+Release 1.4 faults
+------------------
+
+Release 1.3 was read against the interface note, the specification and the
+requirements, and the four faults below went into release 1.4 in both
+configurations. Each bench test failed on release 1.3's RTL in both
+configurations and passes on release 1.4's (sign-off's bench runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A scan table that puts a context neighbour at a lower scan index (DC,
+       then reverse raster) makes a block's record depend on the block
+       before, because the walk's level map kept the earlier block's levels.
+     - high
+     - A neighbour at a lower scan index counts as 0, as AV1 codes levels in
+       reverse scan order (interface note, Scan order and contexts, and the
+       reference model). The map clears in reset and when index 0 leaves the
+       product stage. No AV1 scan changes.
+     - ``scan_order`` (seed 3 run): each block after a zero block and after
+       a checkerboard block, under three tables, against the model
+   * - F2
+     - Admission was predicted open loop. After an output stall, with beats
+       offered with gaps, or with a 4x4 block's rows holding back an 8x8
+       block's column pass, records left up to 266, 164 and 124 cycles after
+       their last beat, against 120.
+     - high
+     - The front end follows the lanes: a first beat waits for every lane's
+       last column of the block before, the counts hold while the
+       comparator or output stage is held back, and a block's walk end
+       follows its own beats (specification, Admission control).
+     - ``admission_stall`` (seed 5), ``admission_gaps`` (seed 11) and
+       ``admission_follow`` (seed 4), each record judged against 120 cycles;
+       worst 109 cycles in each after the fix
+   * - F3
+     - A ring reset inside a core reset dropped a write taken 30 ring cycles
+       before it, whose frame had come back done.
+     - high
+     - The node keeps its FIFO through a ring reset that begins while the
+       core is held, and performs the operations after the core reset; at
+       power-up both resets rise together and the FIFO empties (interface
+       note, Resets).
+     - ``reset_nested`` (seed 9 run): the ring reset inside the core reset
+       and over its release, with one and two writes held, each read back
+   * - F4
+     - ``scan_en`` was held constant in both modes, so its tree to every
+       scan enable and clock-gate test enable was timed in neither, and the
+       hand-off models gave it a capacitance only.
+     - medium
+     - Mode ``shift`` times ``scan_en`` against ``clk`` with 8 ns outside the
+       block (specification, Timing), and the models carry its setup and
+       hold arcs.
+     - ``make scan-en-report`` before and after; sign-off's port budget
+       row; ``make handoff-liberty-check`` and its self-test

@@ -133,8 +133,8 @@ Data flow
 
 Beats enter the front end's port registers and are broadcast to every lane.
 Lanes 0 and ``LANES-1`` stand far from the front end and receive the
-broadcast, and return their credits, through one register stage in the
-corner.
+broadcast, and return their column pulses, through one register stage in
+the corner.
 
 Each lane has one one-dimensional kernel, shared by rows and columns. A row
 is ready every 2 cycles for 8x8 blocks and every cycle for 4x4 blocks, and
@@ -314,8 +314,8 @@ isolated blocks, every lane of one class):
      -
    * - record, 2D / horizontal / vertical class
      - 97 / 96 / 108
-   * - record, 4x4 block
-     - 46
+   * - record, 4x4 block, 2D / horizontal / vertical class
+     - 46 / 46 / 47
 
 The vertical class is the slowest, because its reverse scan needs row 7 of
 every column before it can go on, and column 0 comes last.
@@ -324,17 +324,34 @@ Admission control
 ~~~~~~~~~~~~~~~~~
 
 Without it a saturated input queues blocks in the row and coefficient slots,
-and a record leaves some 230 cycles after its last beat. The front end keeps
-two credits per lane for the row slots, taken at a block's first beat and
-returned when the lane frees the slot, and three counters that fall by one
-each cycle: ``F``, the cycles until every lane's walk is free of all accepted
-blocks, and the cycles until the level slots of the last two blocks are free.
-A new block's walk ends at the latest of three times: ``F + WALK``, its own
-earliest end ``ALONE``, and the level slot of the block two before it plus
-``WALK``. A first beat is accepted only if that end, less the block's last
-beat, plus ``REPORT`` stays within a window of 108 cycles.
+and a record leaves some 230 cycles after its last beat. The front end
+predicts when each accepted block's walk ends and when the output stage frees
+its level slot, and it follows the lanes where they fall behind the
+prediction. A first beat is accepted only when all three of these hold:
 
-The constants are measured on the lanes, in cycles from a block's first beat:
+- every lane has sent the pulse that its column pass gives when it issues the
+  previous block's last column, so a block has its lanes' kernels to itself
+  and the next block's rows never hold back its columns;
+- the level slot of the block two before is freed within ``SLOT`` cycles;
+- the block's predicted walk end, plus ``REPORT``, less its last beat, fits a
+  window of 108 cycles.
+
+The front end keeps four counts, each in cycles from now. ``F`` is the end of
+the newest block's walk, set at a first beat to the later of ``ALONE`` and
+``F + WALK``. Two counts hold the release of the last two blocks' level slots,
+the newer set to the later of its walk end plus ``PUSH + READ`` and the
+previous release plus ``READ``, because the output stage serves one winner at
+a time. The fourth is the newest block's own walk end, set to ``ALONE``.
+Every count falls by one a cycle, except that the walk and slot counts hold
+while the comparator cannot push a record or the output stage fails to land a
+level word (``sink_wait``, registered in the corner square), and the newest
+block's own count holds in each cycle in which one of its beats is missing,
+with the walk and its slot held alongside while they wait on that block
+alone. So a backlog behind an output stall and beats that come with gaps both
+move the prediction, and a first beat waits until it fits.
+
+The constants are counted in the front end's cycles, and a walk ends when the
+last lane issues scan index 0:
 
 .. list-table::
    :header-rows: 1
@@ -343,28 +360,43 @@ The constants are measured on the lanes, in cycles from a block's first beat:
      - 8x8
      - 4x4
      - Meaning
-   * - ``WALK``
-     - 66
-     - 36
-     - walk occupancy behind another block
    * - ``ALONE``
-     - 105
-     - 31
-     - end of the walk of a lone block of the vertical class, the slowest
-   * - ``TURN``
-     - 50
-     - 40
-     - end of a walk to the release of its level slot
+     - 108
+     - 35
+     - walk end of a lone block of the vertical class, the slowest, from its
+       first beat at full rate
+   * - ``WALK``
+     - 64
+     - 16
+     - walk end after the walk before it ends, one index a cycle
+   * - ``PUSH``
+     - 13
+     - 13
+     - walk end to the record's push (report 12 cycles after index 0, and
+       the comparator's register)
+   * - ``READ``
+     - 20
+     - 8
+     - push to the winner's slot release by an idle output stage, the level
+       words plus 4
    * - ``REPORT``
+     - 15
+     - 15
+     - walk end to the record as the latency counts it
+   * - ``SLOT``
      - 18
      - 18
-     - end of a walk to the record
+     - latest release of the slot of the block two before, from a first
+       beat; an 8x8 block's first tile read comes 23 cycles after its first
+       beat, and a lone 4x4 block's walk ends 17 cycles after a release
 
-The window of 108 keeps 12 cycles of the 120 in hand and is the smallest that
-still admits an 8x8 block every ``WALK`` cycles (``108 + 15 - 18 - 66 = 39``,
-and ``39 + 66 >= 105``). The 4x4 walk occupancy of 36 is set by the level
-slot turnaround behind an 8x8 block, not by the 16-cycle walk, so a stream of
-4x4 blocks is admitted every 36 cycles. The requirements set no rate for 4x4
+The window of 108 keeps 12 cycles of the 120 in hand, for bank stalls by
+step reads and ring accesses, which the counts do not follow. A lone 8x8
+block of the vertical class fills it exactly (``108 + 15 - 15 = 108``). A
+stream of 8x8 blocks is admitted every 66 cycles (the bench's ``workload``
+run, both configurations). A stream of 4x4 blocks at full input rate was
+admitted every 21 cycles for every class in both configurations, in a
+directed simulation outside the bench. The requirements set no rate for 4x4
 blocks.
 
 Clocks and resets
