@@ -40,3 +40,11 @@ export POST_DETAIL_PLACE_TCL = $(hooks)place_repair.tcl
 export BANK_CHANNEL_EXTRA_UM = 4
 export PLACE_DENSITY_LB_ADDON = 0.10
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# Detailed placement keeps the same site on either side. Without it the
+# legalizer packs cells back into abutting columns, and with the release 1.4
+# RTL each route ended with one gcell edge over its adjusted capacity where
+# such a column stood: a trellis' product logic against the west edge (M5,
+# at 4.6, 17.7 um) in one build, a column of a trellis' AO cells at x = 89 um
+# in the next. Each spot held free tracks, and each moved with the netlist.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
