@@ -25,6 +25,10 @@ export STRADDLE_PIN_FACE = 1
 # why); mk/config_rdoq4.mk counts the script among the stage's inputs.
 export POST_DETAIL_PLACE_TCL = $(hooks)place_repair.tcl
 
+# Input port nets keep the buffer that global placement put behind each pin
+# (the script says why).
+export PRE_RESIZE_TCL = $(hooks)port_nets.tcl
+
 # GLOBAL ROUTE WITHOUT OVERFLOW
 # With the stack on its pin face, the first global route left five gcell
 # edges over capacity elsewhere: two in band A's channel, three at the mouth

@@ -10,9 +10,10 @@ VIEW_NAME   := rdoq4
 # the constraints read this, in the flow and in sign-off's func mode.
 export RESET_BOUND_AT_EDGE := 1
 
-# The placement stage ends with a setup repair (flow/place_repair.tcl, which
-# flow/rdoq4.mk names); its script counts among the stage's inputs.
-CONFIG_PLACE_HOOKS := flow/place_repair.tcl
+# The placement stage keeps the input port nets as buffered
+# (flow/port_nets.tcl) and ends with a setup repair (flow/place_repair.tcl),
+# which flow/rdoq4.mk names; both scripts count among the stage's inputs.
+CONFIG_PLACE_HOOKS := flow/place_repair.tcl flow/port_nets.tcl
 
 # The abstract's check reads the outline from the specification's section
 # on this configuration, and the port widths at four lanes.
