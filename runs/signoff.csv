@@ -1,19 +1,22 @@
 name,figure,value
-rdoq,bench_cycles_per_block,68
+rdoq,bench_cycles_per_block,66
 rdoq,bench_latency_cycles,108
-rdoq,cell_area_um2,16300.2
+rdoq,bench_latency_cycles_admission_follow,109
+rdoq,bench_latency_cycles_admission_gaps,109
+rdoq,bench_latency_cycles_admission_stall,109
+rdoq,cell_area_um2,16419.2
 rdoq,core_area_um2,53229.2
 rdoq,die_area_um2,53416.5
-rdoq,excepted_endpoints,1812
-rdoq,exceptions,28
-rdoq,hold_slack_ns,0.008503
+rdoq,excepted_endpoints,2662
+rdoq,exceptions,27
+rdoq,hold_slack_ns,0.010033
 rdoq,max_delays_ns,11
 rdoq,period_ns,1
-rdoq,power_mw,53.3431
-rdoq,setup_slack_ns,0.017556
-rdoq,synth_cells,104179
-rdoq,timed_endpoints,64485
-rdoq,wire_length_um,732217
+rdoq,power_mw,53.7872
+rdoq,setup_slack_ns,0.006819
+rdoq,synth_cells,103564
+rdoq,timed_endpoints,80200
+rdoq,wire_length_um,742947
 rdoq4,bench_cycles_per_block,68
 rdoq4,bench_latency_cycles,108
 rdoq4,cell_area_um2,20769.9
