@@ -5,41 +5,41 @@ These notes are for placing Darjeeling-RDOQ in an encoder pipe. The block is
 routed and signed off as one flat level in an L, the 231.12 um bounding
 square less its north-east quarter. The ports and their behaviour are in the
 interface note, and the build in the specification. Figures below come from
-release 1.2's record run (``make signoff SIGNOFF_ARGS=--record`` on
-``30d846b``, the layout of release 1.2, ``runs/release_1.2.rst``) unless
-another run is named. Release 1.2 is a new layout of the same function,
-outline, pins and macro placement as release 1.1, with clock gates on every
-macro clock and on twelve register groups, and with less power.
+rdoq's release 1.4 record run (``make signoff CONFIG=rdoq THREADS=8
+SIGNOFF_ARGS=--record`` on ``25c28e0``, ``runs/release_1.4.rst``) unless
+another run is named. Release 1.4 is a new layout of the repaired RTL in the
+same outline, with the same pins and macro placement as releases 1.1 to 1.3,
+and is not signed off yet: its release runs from a clean checkout have not
+run.
 
 Four-lane derivative
 --------------------
 
 rdoq4 is the same RTL built with four lanes and 20 macros in an L of its
 own, the 255.96 um bounding square less its north-east quarter. Its closure
-layout passed a whole sign-off run with ``--record``
-(``runs/rdoq4_closure.rst``) and is released in release 1.3 (commit
-``3d37843``, ``runs/release_1.3.rst``), beside rdoq unchanged from release
-1.2; the rest of these notes are release 1.2's unless rdoq4 is named. Its ports are release 1.2's
-with two differences: ``res_tx_type`` is 16 bits, four for each lane, and
+layout was released in release 1.3 (``runs/rdoq4_closure.rst``,
+``runs/release_1.3.rst``), and release 1.4 lays it out again with the
+repaired RTL (``runs/release_1.4.rst``). The rest of these notes are rdoq's
+unless rdoq4 is named. Its ports are rdoq's with two differences: ``res_tx_type`` is 16 bits, four for each lane, and
 ``scan_in`` and ``scan_out`` are 80 bits.
 
 ``make handoff CONFIG=rdoq4`` writes the same views as rdoq's into
 ``build/rdoq4/handoff``, under the same file names; the committed ones take
 rdoq4's names (``views/rdoq4.lef``, ``views/rdoq4_SS_max.lib`` and the
-other five models, ``views/rdoq4_macro_clock.txt``). From the closure
-layout:
+other five models, ``views/rdoq4_macro_clock.txt``). From the record runs
+of release 1.4:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - rdoq (release 1.2)
-     - rdoq4 (closure)
+     - rdoq
+     - rdoq4
    * - routed database, DEF and GDS
-     - 253.3, 152.2 and 164.5 MB
+     - 255.5, 153.2 and 165.4 MB
      - 331.6, 201.2 and 218.0 MB
    * - netlist with scan
-     - 14.8 MB
+     - 15.0 MB
      - 19.5 MB
    * - abstract
      - 98 kB
@@ -48,7 +48,7 @@ layout:
      - 1.0 MB each
      - 1.1 MB each
    * - parasitics, one file a corner
-     - 206.1 MB each
+     - 208.2 MB each
      - 275.0 MB each
    * - constraints, one file a mode
      - 0.2 MB each
@@ -173,9 +173,10 @@ top that holds the SDC's delays as numbers cannot do. Their arcs are
 compared instead: each reset's latest and earliest delay from its pin to
 every output that it reaches, through the models against the flat netlist,
 within the same 0.5 ps, so that a top applies its own reading of the bound
-to delays that match the block's. In the release 1.2 record run every port
-slack was within the check's 0.5 ps at SS, TT and FF, over 778 port slacks a
-corner; that run's check did not yet compare the reset arcs.
+to delays that match the block's. In rdoq's release 1.4 record run every
+port slack and reset arc was within the check's 0.5 ps at SS, TT and FF, over
+778 port slacks and 8 reset arcs a corner, and so were ``scan_en``'s two
+slacks in the shift mode.
 
 The flat timing takes the reference register's late clock arrival for
 ``-max`` port delays and its early arrival for ``-min`` ones, at outputs
@@ -184,12 +185,12 @@ reading in both checks. Counted from the early arrival, an output's setup
 required time comes earlier by the spread between the register's two
 arrivals, and counted from the late arrival its hold required time comes
 later by the same amount. This is a property of the hand-off SDC rather than
-of the models. The path classes of the release 1.2 layout (``make
-path-classes`` in the record run, with sign-off's parasitics) time every
+of the models. The path classes of rdoq's release 1.4 layout (``make
+path-classes`` in its record run, with sign-off's parasitics) time every
 output under both readings, with no credit for the clock path that the
 register shares with the launching flop. That session picks the reference
-register at each corner alone, and at SS its arrivals are 41.5 ps apart for
-``clk`` and 22.6 ps for ``ring_clk``. The reset bounds to
+register at each corner alone, and at SS its arrivals are 41.8 ps apart for
+``clk`` and 19.7 ps for ``ring_clk``. The reset bounds to
 ``dec_valid``, ``lvl_valid`` and ``coef_valid`` take no reference arrival,
 keep their slack and remain the worst setup paths of their groups.
 
@@ -203,29 +204,29 @@ keep their slack and remain the worst setup paths of their groups.
      - Worst path from the reference register, early arrival (ps)
    * - decision
      - 550 ps
-     - +17.6
-     - +17.6
-     - +120.0
+     - +6.8
+     - +6.8
+     - +123.5
    * - levels
      - 500 ps
-     - +43.6
-     - +43.6
-     - +150.4
+     - +19.0
+     - +19.0
+     - +173.2
    * - coefficients
      - 350 ps
-     - +142.9
-     - +142.9
-     - +345.1
+     - +95.9
+     - +95.9
+     - +369.1
    * - ring
      - 4 ns
-     - +5,593.5
-     - +5,570.9
-     - +5,570.9
+     - +5,747.3
+     - +5,727.6
+     - +5,727.6
 
 No output group would miss its budget under the stricter reading. Hold at
-FF counted from the late arrival, 24.2 ps after the early one for ``clk``
-and 14.9 ps for ``ring_clk``, stays positive too, and its least slack is
-+30.7 ps at the coefficient outputs.
+FF counted from the late arrival, 25.8 ps after the early one for ``clk``
+and 10.7 ps for ``ring_clk``, stays positive too, and its least slack is
++31.7 ps at the decision outputs.
 
 Placement in the pipe
 ---------------------
@@ -272,25 +273,25 @@ Clocks
 
 ``clk`` enters at the east end of the west leg's north edge and drives one
 balanced tree. The block's own insertion from the pin to the registers is
-about 270 ps at SS, 208 ps at TT and 174 ps at FF (sign-off's mean
+about 282 ps at SS, 218 ps at TT and 183 ps at FF (sign-off's mean
 arrival), the mean that the port budgets count from. The latest sink is at
-321.3 ps at SS and 210.3 ps at FF, and skew over every flop and macro clock
-pin is 46.1 ps by sign-off (55.6 ps at SS and 38.8 ps at FF by the clock
+324.0 ps at SS and 214.3 ps at FF, and skew over every flop and macro clock
+pin is 29.0 ps by sign-off (29.9 ps at SS and 26.6 ps at FF by the clock
 judge). The pipe's tree must deliver ``clk`` to the pin so that the pipe's
 own registers at the block's ports meet the budgets below, which means the
-pipe's registers should see the clock about 270 ps (SS) after the block's
+pipe's registers should see the clock about 282 ps (SS) after the block's
 pin does, or the difference must come out of the port budgets.
 
 Each of the 23 macro clock pins runs behind a clock gate of its own, which
 stands beside the macro and is driven from the tree. The pins arrive from
-36 ps before to 5 ps after the mean of the flops that talk to them at SS,
-and from 20 ps before to 9 ps after at FF, and the worst hold slack on
-those paths is 13.6 ps at FF (``views/macro_clock.txt``). That slack, and
+10 ps before to 22 ps after the mean of the flops that talk to them at SS,
+and from 5 ps before to 18 ps after at FF, and the worst hold slack on
+those paths is 18.4 ps at FF (``views/macro_clock.txt``). That slack, and
 every slack of a path through a macro pin, is an estimate, because the
 macros' only timing view is typical (``tt_1.0_25.0``) and serves both corners
 with a 10% derate. ``ring_clk`` is
 asynchronous to ``clk`` and needs no balancing with it. Its own tree reaches
-the ring node in about 171 ps at SS and 111 ps at FF.
+the ring node in about 138 ps at SS and 85 ps at FF.
 
 Boundary timing
 ---------------
@@ -308,32 +309,34 @@ later than that by more than the hold slack of its port would miss hold.
      - Budget outside the block
      - Setup slack, SS (ps)
      - Hold slack, FF (ps)
-   * - residual inputs
+   * - residual ports
      - 400 ps
-     - +65.0
-     - +8.6
+     - +63.2
+     - +15.4
    * - decision outputs
      - 550 ps
-     - +17.6
-     - +31.9
+     - +6.8
+     - +38.8
    * - level outputs
      - 500 ps
-     - +43.6
-     - +27.7
+     - +19.0
+     - +21.5
    * - coefficient outputs
      - 350 ps
-     - +142.9
-     - +24.1
+     - +95.9
+     - +25.6
    * - ring
      - 4 ns of the 10 ns ``ring_clk`` cycle
-     - +4,750.7
-     - +20.0
+     - +5,124.3
+     - +14.0
 
-The residual inputs' hold slack at FF is +8.6 ps (``res_qidx[4]`` into the
-front end's port register), against +18.7 ps in release 1.1, so the pipe's
-registers that drive them may be clocked at most 8.6 ps after the block's
-mean arrival at FF. The setup figures are the path classes' (``make
-path-classes`` in the record run).
+The residual inputs' hold slack at FF is +15.4 ps (``res_qidx[1]`` into the
+front end's port register), so the pipe's registers that drive them may be
+clocked at most 15.4 ps after the block's mean arrival at FF. The figures are
+the path classes' (``make path-classes`` in rdoq's release 1.4 record run).
+The residual ports' setup figure is ``rst_n`` to ``res_ready``, and the
+decision, level and coefficient outputs' are the reset bounds to their
+valids, which rdoq times from the clock's mean arrival.
 
 Resets
 ------
@@ -360,25 +363,25 @@ and repeats every frame that comes back without its done bit.
 Power
 -----
 
-The block draws 53.3 mW at TT on sign-off's workload run (release 1.1:
-114.1 mW), of which 39 mW are the macros' locked figures, 6.5 mW the
-macros' views and 7.8 mW the standard cells. Leakage is 2.46 mW at TT. At
-SS, 0.63 V, 100 C, the same activity gives 14.6 mW before the locked macro
-figures, 53.6 mW with them, of which 4.08 mW is leakage (1.89 mW in the
+The block draws 53.8 mW at TT on sign-off's workload run (rdoq's release
+1.4 record run), of which 39 mW are the macros' locked figures, 6.5 mW the
+macros' views and 8.3 mW the standard cells. Leakage is 2.53 mW at TT. At
+SS, 0.63 V, 100 C, the same activity gives 15.3 mW before the locked macro
+figures, 54.3 mW with them, of which 4.51 mW is leakage (2.32 mW in the
 standard cells and 2.19 mW in the macros, whose typical view serves every
 corner); ``make power-report`` gives the split by unit and clock gate.
 Each of the eight pipes pays these figures once.
 
-Static drop inside the block is 0.68% of VDD and 0.55% of VSS at TT, with
+Static drop inside the block is 0.95% of VDD and 1.13% of VSS at TT, with
 the grid fed on every M9 strap, against a budget of 3% a rail. The pipe's
 grid must feed the M9 straps and keep its own drop within the remaining
-2.32% (VDD) and 2.45% (VSS) of the supply.
+2.05% (VDD) and 1.87% (VSS) of the supply.
 
-Sign-off's workload leaves the core idle most of the time (48 blocks in
-24,168 cycles), so a pipe budgets with the figures at the sustained rate.
-We take them over the part of the same run in which the bench measures its
-rate, from the 9th decision record to the last: 39 back-to-back 8x8 blocks
-in 2,652 cycles at 68.0 cycles a block. ``make pipe-power`` runs sign-off's
+Sign-off's workload leaves the core idle most of the time (48 blocks), so a
+pipe budgets with the figures at the sustained rate. We take them over the
+part of the same run in which the bench measures its rate, from the 9th
+decision record to the last: 39 back-to-back 8x8 blocks in 2,574 cycles at
+66.0 cycles a block. ``make pipe-power`` runs sign-off's
 power and drop checks over that window (the study configurations
 ``signoff/rdoq_pipe.toml`` and ``signoff/rdoq4_pipe.toml``) and our own
 sessions at TT and at SS, 0.63 V, 100 C. Figures in mW:
@@ -393,53 +396,55 @@ sessions at TT and at SS, 0.63 V, 100 C. Figures in mW:
      - rdoq4, window
    * - Window
      - whole run
-     - 21,232.75 to 23,884.75 ns
+     - 21,218.75 to 23,792.75 ns
      - whole run
      - 21,236.75 to 23,888.75 ns
    * - Total at TT
-     - 53.3
-     - 103.3
+     - 53.8
+     - 106.0
      - 62.2
      - 128.3
    * - Macros at TT (locked figures and views)
      - 45.5
-     - 72.2
+     - 73.1
      - 52.3
      - 87.6
    * - Standard cells at TT
-     - 7.8
-     - 31.0
+     - 8.3
+     - 32.9
      - 10.0
      - 40.6
    * - Leakage at TT
+     - 2.53
      - 2.46
-     - 2.41
      - 2.95
      - 2.88
    * - Total at SS 100 C
-     - 53.6
-     - 98.8
+     - 54.3
+     - 101.7
      - 62.7
      - 122.9
    * - Leakage at SS 100 C
-     - 4.08
-     - 3.70
+     - 4.51
+     - 4.03
      - 5.15
      - 4.69
    * - Static drop, VDD / VSS
-     - 0.68% / 0.55%
-     - 1.10% / 1.19%
+     - 0.95% / 1.13%
+     - 1.12% / 1.44%
      - 1.02% / 0.76%
      - 1.14% / 1.14%
 
 The drop at the window's power is sign-off's own check run on that
 window's activity, not a scaled figure: the window's extra power lies in
 other places than the workload's, and scaling the workload's drop by the
-power ratio would give 1.31% and 1.07% for rdoq. At the sustained rate the
-pipe's grid must keep its own drop within 1.90% (VDD) and 1.81% (VSS) for
+power ratio would give 1.87% and 2.23% for rdoq. At the sustained rate the
+pipe's grid must keep its own drop within 1.88% (VDD) and 1.56% (VSS) for
 rdoq, and 1.86% and 1.86% for rdoq4. The window is one seed of dense 8x8
 blocks with the ring idle, its activity comes from a zero-delay simulation,
 so glitches are left out, and the locked macro figures do not follow
-activity. rdoq4's figures are from its closure layout: the workload's from
-its record run (``make power-report CONFIG=rdoq4`` for the split and SS),
-the window's from ``make pipe-power CONFIG=rdoq4`` on the same layout.
+activity. rdoq's figures are from its release 1.4 record run (``make
+power-report`` for the split and SS) and ``make pipe-power`` on the same
+layout. rdoq4's are still those of release 1.3's layout: the workload's from
+its record run (``make power-report CONFIG=rdoq4``), the window's from
+``make pipe-power CONFIG=rdoq4`` on the same layout.

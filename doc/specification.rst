@@ -317,8 +317,14 @@ isolated blocks, every lane of one class):
    * - record, 4x4 block, 2D / horizontal / vertical class
      - 46 / 46 / 47
 
-The vertical class is the slowest, because its reverse scan needs row 7 of
-every column before it can go on, and column 0 comes last.
+Of the fixed classes the vertical one is the slowest, because its reverse
+scan needs row 7 of every column before it can go on, and column 0 comes
+last. Under the 2D class the record depends on the host's table: 97 cycles
+(46 for 4x4) with the AV1 zig-zag, and up to 117 (51) with a table whose
+highest scan index lies in rows 0 to 2 of column 0, the last word written,
+because the walk cannot end before that word plus the 63 indices after it.
+Reverse raster gives 114 (49), and 300 random tables gave 102 to 117 (46 to
+51), in a directed simulation outside the bench.
 
 Admission control
 ~~~~~~~~~~~~~~~~~
@@ -390,8 +396,12 @@ last lane issues scan index 0:
        beat; an 8x8 block's first tile read comes 23 cycles after its first
        beat, and a lone 4x4 block's walk ends 17 cycles after a release
 
-The window of 108 keeps 12 cycles of the 120 in hand, for bank stalls by
-step reads and ring accesses, which the counts do not follow. A lone 8x8
+The window of 108 keeps 12 cycles of the 120 in hand. They cover bank
+stalls by step reads and ring accesses, which the counts do not follow, and
+a 2D block under a host table slower than the vertical class (see Schedule),
+whose walk ends up to 9 cycles (4 for 4x4) after ``ALONE`` predicts. With
+such a table and every lane 2D, saturated 8x8 streams gave records up to
+118 cycles after their last beat, with one step read's stall in the walk. A lone 8x8
 block of the vertical class fills it exactly (``108 + 15 - 15 = 108``). A
 stream of 8x8 blocks is admitted every 66 cycles (the bench's ``workload``
 run, both configurations). A stream of 4x4 blocks at full input rate was

@@ -267,6 +267,62 @@ draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
      - 150,268
      - 20,770
      - ``release_1.3.rst``
+   * - rdoq4 release 1.4, first build (context and ring repairs, hold margin
+       19 ps)
+     - ``715729a``
+     - global route
+     - not reported
+     - not reported
+     - not reached
+     - 1 (free tracks)
+     - not reached
+     - 152,430 (clock report, tree step)
+     - 20,892
+     - ``release_1.4.rst``
+   * - rdoq4 release 1.4, second build (all four repairs)
+     - ``31b904a``
+     - global route
+     - -17.5 (tree step, SS)
+     - -106.7
+     - 0 (tree step)
+     - 1 (free tracks)
+     - not reached
+     - 153,764 (clock report, tree step)
+     - 21,183
+     - ``release_1.4.rst``
+   * - rdoq4 release 1.4, detailed placement padded
+     - ``920ab91``
+     - GDS, sign-off slack and electrical (electrical failed at ``rst_n``)
+     - met
+     - 0
+     - met
+     - 0
+     - not run
+     - 154,309 (clock report)
+     - 21,236
+     - ``release_1.4.rst``
+   * - rdoq4 release 1.4, input port nets kept
+     - ``25c28e0``
+     - GDS, sign-off slack and electrical
+     - +26.8 (SS)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - not run
+     - 156,468 (clock report)
+     - 21,414
+     - ``release_1.4.rst``
+   * - rdoq, release 1.4 record run
+     - ``25c28e0``
+     - GDS, whole sign-off (all but ``rebuilt``)
+     - +6.8 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (116 windows)
+     - 115,988
+     - 16,419
+     - ``release_1.4.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.
