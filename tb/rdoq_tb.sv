@@ -1313,14 +1313,15 @@ module rdoq_tb;
     if (status !== {1'b1, 5'b0, 2'(KIND_STEP), 8'(addr)})
       fail($sformatf("%s: read of step word %h returned status %h", where, 8'(addr), status));
     else if (data !== want)
-      fail($sformatf("%s: step word %h holds %h, not the %h whose write came back done", where, 8'(addr), data, want));
+      fail($sformatf("%s: step word %h holds %h, expected %h", where, 8'(addr), data, want));
     // node and model agree again
     u_host.write(KIND_STEP, addr, want);
   endtask
 
   // A ring reset inside a core reset, or over its release, comes more than 16 ring
   // cycles after writes that the node took; the writes wait for the core and must
-  // all be performed.
+  // all be performed. When both pins rise within one ring cycle, the held write is
+  // lost instead, and the writes that follow must be performed.
   task automatic test_reset_nested();
     logic [63:0] word [4];
     string where;
@@ -1375,8 +1376,67 @@ module rdoq_tb;
       if (done) check_step(a, word[2], where);
       if (variant >= 2 && done2) check_step(b, word[3], where);
     end
+    for (int writes = 0; writes < 2; writes++) release_together(writes);
     stream_mixed(4, 2, 0);
     wait_outputs();
+  endtask
+
+  // The ring reset alone sets both FIFO pointers to entry 0, and the writes
+  // performed before the core reset choose the entry of the held write. With
+  // none, a write taken between the two releases goes to entry 1 while the
+  // held write in entry 0 is dropped, so the head must move past entry 0.
+  task automatic release_together(int writes_before);
+    logic [63:0] word [4];
+    string where;
+    bit done;
+    int id;
+    int a = NESTED_QIDX, b = NESTED_QIDX + 1;
+    where = $sformatf("pins released within a ring cycle, held write after %0d writes", writes_before);
+    foreach (word[k]) word[k] = rand64(S_TEST);
+    u_host.write(KIND_STEP, a, word[0]);
+    u_host.write(KIND_STEP, b, word[1]);
+    u_host.collect();
+    u_host.idle(20);
+    ring_reset(5);
+    u_host.idle(10);
+    repeat (writes_before) write_taken(b, word[1], where, done);
+    u_host.idle(10);
+
+    // held write
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    repeat (100) @(posedge clk);
+    write_taken(a, word[2], where, done);
+    repeat (29) @(posedge ring_clk);
+
+    // ring reset inside the core reset, then ring_rst_n and rst_n 9.8 ns apart
+    @(posedge ring_clk);
+    #(2.9);
+    ring_rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    #(0.5);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(0.3);
+    rst_n = 1'b1;
+
+    // header at the third ring edge, the first that the ring reset leaves free
+    @(posedge ring_clk);
+    #(0.1);
+    u_host.submit(make_frame(0, 1, KIND_STEP, b, word[3]), id);
+    u_host.wait_back(id);
+    if (!u_host.done_of(id)) begin
+      fail($sformatf("%s: write at the third ring edge after ring_rst_n rose came back not done", where));
+      u_host.write(KIND_STEP, b, word[3]);
+    end
+    repeat (600) @(posedge clk);
+
+    // the write taken between the releases is read back before any other operation
+    check_step(b, word[3], where);
+    check_step(a, word[0], {where, ", held write lost"});
+    write_taken(b, word[1], where, done);
+    check_step(b, word[1], {where, ", next write"});
   endtask
 
   // CROSSING UNDER RESET
