@@ -1164,9 +1164,46 @@ module rdoq_tb;
       end
     end
     wait_outputs();
+    column_first_latency();
 
     // the default table again
     for (int i = 0; i < 64; i++) u_host.write(KIND_SCAN, i, 64'(scan_word(i, S_RING)));
+  endtask
+
+  // column 0 at the highest indices, row 0 first, the rest in reverse raster order
+  function automatic void column_first(int n, ref int order [$]);
+    bit taken [64] = '{default: 0};
+    int i = n * n - 1;
+    order.delete();
+    repeat (n * n) order.push_back(0);
+    for (int r = 0; r < n; r++) begin
+      order[i--] = r * n;
+      taken[r * n] = 1;
+    end
+    for (int p = n * n - 1; p >= 0; p--)
+      if (!taken[p]) order[i--] = p;
+  endfunction
+
+  // The walk on this table waits at its first index for column 0, which the column
+  // pass writes last. No ring access comes between the table's last write and the
+  // last record, so no bank is taken from the lanes, and every record is judged.
+  task automatic column_first_latency();
+    int order8 [$], order4 [$];
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    gap_pct = 0;
+    column_first(8, order8);
+    column_first(4, order4);
+    write_scan_table(order8, order4);
+    u_host.collect();
+    idle_input(50);
+
+    limit_start();
+    for (int k = 0; k < 48; k++) begin
+      send(dense_block(1, 1'(k / 24), class_types(S_BLOCK, 0)));
+      if (k % 6 == 5) repeat (2) send(dense_block(0, 1'(k / 24), class_types(S_BLOCK, 0)));
+    end
+    wait_outputs();
+    limit_verdict("scan_order", 0);
   endtask
 
   // LATENCY UNDER ADMISSION CONTROL
@@ -1180,9 +1217,9 @@ module rdoq_tb;
     limit_late = 0;
   endtask
 
-  task automatic limit_verdict(string name);
+  task automatic limit_verdict(string name, bit figure = 1);
     limit_on = 0;
-    $display("FIGURE latency_cycles_%s %0d", name, limit_worst);
+    if (figure) $display("FIGURE latency_cycles_%s %0d", name, limit_worst);
     if (limit_judged == 0)
       fail($sformatf("%s: no record judged against the latency limit", name));
     else if (limit_late > 0)
