@@ -57,13 +57,16 @@ module rdoq_clock_gate_tb;
   // if the node took the operation. A ring reset may drop only operations
   // taken in the 16 ring_clk cycles before it, so an operation has ended
   // within 16 cycles of its take. Operations taken before or during a core
-  // reset wait for its end, so their window is stretched while rst_n is low.
+  // reset wait for its end, and a ring reset that begins inside the core
+  // reset keeps them until it ends too, so their window is stretched while
+  // rst_n is low and through such a ring reset.
   localparam int SCAN_WRITE = 0, SCAN_READ = 1, TABLE_WRITE = 2, TABLE_READ = 3, ANY_READ = 4;
 
   longint ring_cycle = 0;
   longint taken [5] = '{default: -1000};
   longint ring_taken = 0;
   logic   prev_out_valid = 1'b0;
+  logic   ring_reset_held = 1'b0;  // both resets low, until the ring reset ends
 
   always @(negedge u_tb.ring_clk) begin
     ring_cycle++;
@@ -76,7 +79,11 @@ module rdoq_clock_gate_tb;
       if (kind >= 2'd2) taken[write ? TABLE_WRITE : TABLE_READ] = ring_cycle;
       if (!write) taken[ANY_READ] = ring_cycle;
     end
-    if (u_tb.rst_n !== 1'b1)
+    if (u_tb.ring_rst_n !== 1'b1 && u_tb.rst_n !== 1'b1)
+      ring_reset_held = 1'b1;
+    else if (u_tb.ring_rst_n === 1'b1)
+      ring_reset_held = 1'b0;
+    if (u_tb.rst_n !== 1'b1 || ring_reset_held)
       foreach (taken[c])
         if (ring_cycle - taken[c] <= RING_WINDOW) taken[c] = ring_cycle;
     prev_out_valid = u_tb.ring_out_valid;
