@@ -452,8 +452,10 @@ configurations and passes on release 1.4's (sign-off's bench runs).
        comparator or output stage is held back, and a block's walk end
        follows its own beats (specification, Admission control).
      - ``admission_stall`` (seed 5), ``admission_gaps`` (seed 11) and
-       ``admission_follow`` (seed 4), each record judged against 120 cycles;
-       worst 109 cycles in each after the fix
+       ``admission_follow`` (seed 4), each record judged against 120 cycles,
+       worst 109 cycles in each after the fix; ``scan_order`` (seed 3) also
+       judges a saturated 2D stream under a table with column 0 at the
+       highest scan indices, worst 118 cycles
    * - F3
      - A ring reset inside a core reset dropped a write taken 30 ring cycles
        before it, whose frame had come back done.
