@@ -17,18 +17,21 @@ rdoq,setup_slack_ns,0.006819
 rdoq,synth_cells,103564
 rdoq,timed_endpoints,80200
 rdoq,wire_length_um,742947
-rdoq4,bench_cycles_per_block,68
-rdoq4,bench_latency_cycles,108
-rdoq4,cell_area_um2,20769.9
+rdoq4,bench_cycles_per_block,66
+rdoq4,bench_latency_cycles,109
+rdoq4,bench_latency_cycles_admission_follow,109
+rdoq4,bench_latency_cycles_admission_gaps,109
+rdoq4,bench_latency_cycles_admission_stall,109
+rdoq4,cell_area_um2,21444.4
 rdoq4,core_area_um2,65308.2
 rdoq4,die_area_um2,65515.5
-rdoq4,excepted_endpoints,2074
-rdoq4,exceptions,28
-rdoq4,hold_slack_ns,0.003428
+rdoq4,excepted_endpoints,3184
+rdoq4,exceptions,27
+rdoq4,hold_slack_ns,0.010601
 rdoq4,max_delays_ns,11
 rdoq4,period_ns,1
-rdoq4,power_mw,62.2486
-rdoq4,setup_slack_ns,0.01807
-rdoq4,synth_cells,135860
-rdoq4,timed_endpoints,82550
-rdoq4,wire_length_um,983432
+rdoq4,power_mw,62.2835
+rdoq4,setup_slack_ns,0.026752
+rdoq4,synth_cells,135773
+rdoq4,timed_endpoints,102742
+rdoq4,wire_length_um,998105
