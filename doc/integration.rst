@@ -37,10 +37,10 @@ of release 1.4:
      - rdoq4
    * - routed database, DEF and GDS
      - 255.5, 153.2 and 165.4 MB
-     - 331.6, 201.2 and 218.0 MB
+     - 359.2, 212.5 and 228.9 MB
    * - netlist with scan
      - 15.0 MB
-     - 19.5 MB
+     - 20.1 MB
    * - abstract
      - 98 kB
      - 106 kB
@@ -49,7 +49,7 @@ of release 1.4:
      - 1.1 MB each
    * - parasitics, one file a corner
      - 208.2 MB each
-     - 275.0 MB each
+     - 283.9 MB each
    * - constraints, one file a mode
      - 0.2 MB each
      - 0.2 MB each
@@ -70,7 +70,8 @@ overflow, marker or open. Its hand-off SDC counts ``rst_n``'s delay from
 the clock's edge at the pin (the specification's Timing section, Reset
 bound), and its models' port slacks matched the flat netlist and SPEF
 within 0.5 ps at SS, TT and FF over 818 port slacks and 8 reset arcs a
-corner, in the record run. Its power is
+corner, and ``scan_en``'s two slacks in the shift mode, in its release 1.4
+record run. Its power is
 in the Power section below.
 
 Both configurations keep the top module and cell name ``rdoq``, because one

@@ -1,0 +1,336 @@
+Release 1.4
+===========
+
+Release 1.4 repairs three faults of the RTL and one gap in the constraints,
+in both configurations, and lays both out again in their frozen outlines
+with their pin edges and order. The faults and their tests are rows F1 to
+F4 of the design review. Each new bench test was run on release 1.3's RTL
+(``2873196`` with the new reference model) and on release 1.4's, in sign-off's
+bench (Verilator) and in the four-state simulator, for ``rdoq`` and
+``rdoq4``.
+
+Faults and tests
+----------------
+
+Contexts (F1). The walk's level map kept the levels of the block before.
+Under a scan table that puts a neighbour at a lower scan index (DC, then
+reverse raster) a block's record depended on that block. The map now clears
+in reset and when index 0 leaves the product stage, so an entry the block
+has not written reads 0, which is the interface's definition. The neighbour
+read is unchanged, so no flop is added and the read path keeps its slack
+(a first attempt that masked the read lost 10 ps of synthesis slack there
+and was replaced). ``scan_order`` sends every block after a zero block and
+after an IDTX checkerboard under three tables.
+
+Admission (F2). The front end's counts fell by one every cycle whatever the
+lanes did, assumed full-rate beats and a block alone on its kernels. A first
+beat now waits for every lane's pulse that the previous block's last column
+has issued, the walk and slot counts hold while the comparator cannot push or
+the output stage fails to land a level word, and the newest block's own walk
+end holds while one of its beats is missing (specification, Admission
+control). The row-slot credits are gone.
+
+Ring reset (F3). ``ring_rst`` cleared the holding FIFO whatever the core
+did, so a write that had come back done was lost when the ring was reset
+inside a core reset. The node now takes ``rst_n`` through a synchronizer of
+its own, keeps the FIFO through a ring reset that begins while the core is
+held and issues the kept operations once the core reset has outlasted the
+ring reset. Entries kept through a reset are dropped when both resets end
+within two ``ring_clk`` cycles of each other, which is how power-up releases
+them. That rule is the price of a known FIFO after power-up: with both pins
+low from the start, the FIFO cannot be told apart from one held through a
+ring reset inside a long core reset.
+
+The failing lines on release 1.3's RTL, from sign-off's bench on ``rdoq``
+(``rdoq4`` fails the same runs at the same places):
+
+.. code-block:: text
+
+    scan_order:      ERROR: record mismatch on block 51 beat 0: got ...121e1549c546 want ...121e152a468f
+    admission_stall: ERROR: admission_stall: 155 of 237 records later than 120 cycles after their
+                     block's last beat, the latest after 266
+    admission_gaps:  ERROR: admission_gaps: 42 of 80 records later than 120 cycles after their
+                     block's last beat, the latest after 164
+    admission_follow: ERROR: admission_follow: 17 of 93 records later than 120 cycles after their
+                     block's last beat, the latest after 124
+    reset_nested:    ERROR: ring reset inside a core reset: step word 6b holds a31e0579a375d8b4,
+                     not the 38b36268ab616846 whose write came back done
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test (run)
+     - Release 1.3, rdoq / rdoq4
+     - Release 1.4, rdoq / rdoq4
+   * - ``scan_order`` (``types,scan_order``, seed 3)
+     - fails, 25 record mismatches / fails
+     - passes / passes
+   * - ``admission_stall`` (``backpressure,admission_stall``, seed 5)
+     - 266 / 266 cycles
+     - 109 / 109 cycles
+   * - ``admission_gaps`` (``mixed,admission_gaps``, seed 11)
+     - 164 / 163 cycles
+     - 109 / 109 cycles
+   * - ``admission_follow`` (``extremes,admission_follow``, seed 4)
+     - 124 / 124 cycles
+     - 109 / 109 cycles
+   * - ``reset_nested`` (``ring,reset_nested``, seed 9)
+     - fails, 5 read-backs stale / fails
+     - passes / passes
+   * - sustained rate (``workload``, seed 1)
+     - 68 cycles a block
+     - 66 cycles a block
+   * - latency (``latency``, seed 2)
+     - 108 / 108 cycles
+     - 108 / 109 cycles
+
+The bench holds at most 12 runs, so each new test runs after an existing
+test in an existing run, and every existing check stays. rdoq4's ``latency``
+figure moved from 108 to 109 cycles because of one step read's bank stall in
+the saturated part; its isolated figures are unchanged.
+
+Mutants on ``rdoq`` (``signoff run signoff/rdoq.toml --only
+mutants,coverage``) after the repairs: 29 of 30 caught, control 18 of 20.
+Survivor 28 (the ring's pointer after a power-up drop) first survived and
+is now caught by a ``reset_nested`` case in which the two pins rise less
+than a ring cycle apart with a held write in entry 0 and a write taken
+between the releases. Survivors left:
+
+- 96, the kernel's clock gate held open while idle, which only the gate
+  bench sees, as before;
+- 102, the row pass's skid count: no legal input fills the skid now that a
+  first beat waits for the previous block's last column, so the skid is
+  logic the admission rule leaves unreachable (none of 19,059 column-pass
+  allocations over 55 runs found it occupied);
+- 5, the column pass's wait for a free coefficient slot: legal streams
+  under host-loaded scan orders reach it (seen in 4 of 16 seeds of
+  ``scan_order`` alone), but the bench's own runs do not, and no test that
+  catches it for a reason rather than a seed has been written yet.
+
+Coverage after the repairs: 99.0% of lines, 98.3% of branches.
+
+Scan enable timing (F4)
+-----------------------
+
+Both modes held ``scan_en`` constant, so its tree was bounded only by slew
+and load. Mode ``shift`` now gives it an input delay of 8 ns (minimum 0)
+against ``clk``, both sign-off configurations hold the constraints to that
+budget, and the hand-off models carry its setup and hold arcs from a
+shift-mode session at each corner. ``make scan-en-report`` on rdoq's placed
+layout, the same database read with the old and the new shift SDC:
+
+.. code-block:: text
+
+    # old shift SDC (scan_en held at 1)
+    No paths found.
+    No paths found.
+
+    # new shift SDC, SS
+    Endpoint: u_output.coef_data[79]$_DFF_P_
+                         8000.0 8000.0 ^ input external delay
+                   108.8    5.3 8925.5 ^ u_output.coef_data[79]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)
+                          -73.0 9897.0   library setup time
+                                 971.5   slack (MET)
+    Endpoint: gen_lane[0].u_lane.u_context.gen_desc[0].size$_DFF_P_      (hold)
+                            0.0    0.0 v input external delay
+                    59.5    1.2  513.3 v .../SE (SDFHx2_ASAP7_75t_SL)
+                                 496.9   slack (MET)
+
+The tree reaches 15,621 enables in four levels of BUFx4, the worst slew is
+182.1 ps against 320 ps. The models built from that placed layout with the
+old scripts give ``scan_en`` a capacitance of 19.8 fF and nothing else; with
+the new ones they add ``setup_rising`` and ``hold_rising`` arcs related to
+``clk`` and differ in nothing else. Sign-off's early run with the budget
+written as 7 ns fails (``scan_en: [0, 7] ns as written at SS (min at most 0,
+max at least 8)``), and the hand-off Liberty check refuses models without the
+arcs (its self-test).
+
+Layout of rdoq4
+---------------
+
+Every build runs at ``THREADS=8`` in one build folder, each stage redone
+where its inputs changed.
+
+- First build (``715729a``: the context and ring repairs, and a hold margin
+  of 19 ps, which covers release 1.3's hold optimism of 18.1 ps at FF). The
+  global route ended with one gcell edge over its adjusted capacity on M5
+  at (4.6, 17.7) um, with free tracks. The nets there belong to a dense
+  cluster of lane 1's trellis against the west edge, in an abutting column.
+  The tree step's hold repair inserted 9,323 buffers (3.42% of cell area),
+  against 4,415 with 13 ps.
+- Second build (``31b904a``: all four repairs). The same kind of edge moved
+  to (88.9, 113.4) um, under a column of lane 0's trellis AO cells at x = 89
+  um (capacity 9, usage 10). Each build's spot was a column that the
+  legalizer had packed, so detailed placement now pads every cell by a site
+  as global placement does (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``).
+- Third build (``920ab91``). The global route ended without overflow, and
+  sign-off's slack passed, but its electrical check failed:
+
+  .. code-block:: text
+
+      FAIL  electrical   12 of 13 items passed, 987 s
+              fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+  ``rst_n`` now also reaches the ring node's synchronizer, far from the
+  front end. Timing-driven global placement put an inverter in place of
+  the port's buffer, and the tree step's repair then hung an AO32 gate on
+  the pin itself. The placement stage now keeps every input port net but
+  the clocks as buffered (``flow/port_nets.tcl``, before its repair).
+- Fourth build (``25c28e0``): no overflow, and sign-off's slack and
+  electrical checks pass, setup +26.8 ps at SS and hold +10.6 ps at FF.
+  ``rst_n`` drives one INVx5, which the check accepts.
+
+The clock at the tree step of the fourth build reads 381.7 ps of insertion
+and 67.3 ps of skew at SS on placement's wire values, against 369.6 and
+36.5 ps in release 1.3's first pass; the judge on sign-off's parasitics is
+the measure (below).
+
+Layout of rdoq
+--------------
+
+rdoq has no settings of its own, and its one build at ``THREADS=8`` routed
+without overflow. Its record run on ``25c28e0`` (``make signoff CONFIG=rdoq
+THREADS=8 SIGNOFF_ARGS=--record``) passed every sign-off check but
+``rebuilt``, which compared the views of release 1.3 with the new ones, and
+wrote the figures into ``runs/signoff.csv``; ``make views`` then committed
+the new views. Of the own parts of ``make signoff`` only the clock-gate
+bench failed, on ``reset_nested``:
+
+.. code-block:: text
+
+    FAIL clock-gate-bench +test=ring,reset_nested +seed=9
+      ERROR: clock gate ...u_xbar_a.u_bank3.u_access_gate enabled while the engine is idle and no
+      ring operation that uses it is in progress (enable 1)
+
+The gate bench's model of a ring operation's window stretched it through a
+core reset only. The node now keeps an operation through a ring reset
+inside a core reset and performs it after the ring reset, so the window
+stretches through such a ring reset too; both configurations then pass
+every run, and the self-test still refuses a gate held open.
+
+.. code-block:: text
+
+    SIGNOFF FAIL rdoq (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen,
+    antenna, levels, faults, record
+    figures: bench_cycles_per_block=66 bench_latency_cycles=108 ... setup_slack_ns=0.006819
+    hold_slack_ns=0.010033
+    PASS final slow clk insertion 324.0 ps (at most 350)
+    PASS final slow clk skew 29.9 ps over 15093 flops and 23 macro pins (at most 80)
+    scan_shift_sim: 64 of 64 chains pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - rdoq
+     - Release 1.3 (release 1.2's layout)
+     - Release 1.4 record run
+   * - Setup, SS
+     - +17.6 ps
+     - +6.8 ps (``rst_n`` to ``dec_valid``, the reset bound)
+   * - Hold, FF
+     - +8.5 ps
+     - +10.0 ps
+   * - Insertion, skew (clock judge, SS)
+     - 321.3, 55.6 ps
+     - 324.0, 29.9 ps
+   * - Power at TT, standard cells
+     - 53.3, 7.84 mW
+     - 53.8, 8.27 mW
+   * - Leakage at SS 100 C
+     - 4.08 mW
+     - 4.51 mW
+   * - Static drop, VDD / VSS
+     - 0.68% / 0.55%
+     - 0.95% / 1.13%
+   * - Synthesized, placed cells
+     - 104,179, 114,446
+     - 103,564, 115,988
+
+The worst setup path is now the reset bound, which rdoq times from the
+clock's mean arrival: ``rst_n`` also feeds the ring node's new synchronizer,
+so its net is longer. The logic's worst class is the kernel at +16.1 ps.
+
+.. image:: ../doc/rdoq_layout.png
+
+rdoq4's record run
+------------------
+
+``make signoff CONFIG=rdoq4 THREADS=8 SIGNOFF_ARGS=--record`` on
+``25c28e0`` ran beside rdoq's, at sign-off's two jobs. It passed every
+sign-off check but ``rebuilt``, wrote the figures into ``runs/signoff.csv``,
+and ``make views CONFIG=rdoq4`` committed the new views. Its clock-gate bench
+failed on ``reset_nested`` as rdoq's did, before the bench's window was
+corrected.
+
+.. code-block:: text
+
+    SIGNOFF FAIL rdoq4 (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen,
+    antenna, levels, faults, record
+    PASS final slow clk insertion 333.6 ps (at most 350)
+    PASS final slow clk skew 47.5 ps over 19496 flops and 28 macro pins (at most 80)
+    PASS final slow clk port registers within 27.7 ps of the mean, worst u_compare.dec_valid$_DFFE_PP_/CLK
+    PASS final slow hold buffers 4.01% of cell area (under 10%)
+    scan_shift_sim: 80 of 80 chains pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - rdoq4
+     - Release 1.3 (closure layout)
+     - Release 1.4 record run
+   * - Setup, SS
+     - +18.1 ps
+     - +26.8 ps
+   * - Hold, FF
+     - +3.4 ps
+     - +10.6 ps
+   * - Insertion, skew (clock judge, SS)
+     - 320.8, 41.0 ps
+     - 333.6, 47.5 ps
+   * - Port registers (clock judge, SS / FF)
+     - 15.9 / 11.6 ps
+     - 27.7 / 30.2 ps
+   * - Hold buffers
+     - 2.41% (6,254 cells)
+     - 4.01% (10,928 cells)
+   * - Power at TT
+     - 62.2 mW
+     - 62.3 mW
+   * - Static drop (sign-off)
+     - 1.02%
+     - 0.70%
+   * - Synthesized, placed cells
+     - 135,860, 150,268
+     - 135,773, 157,168
+
+The hold margin of 19 ps doubled the hold buffers and moved hold at FF from
++3.4 to +10.6 ps. The port registers spread further from the clock's mean
+(the worst is now ``dec_valid``'s register, whose enable takes
+``dec_ready``), still well inside 50 ps. rdoq4's mutant run left survivors
+7 and 106 (rdoq's 5 and 102), 28 (caught by the later ``reset_nested``
+case) and 16, the column grant's ``!row_issue`` held at 1: a first beat
+now waits for every lane's last column of the block before, so a row never
+meets a column of another block on the kernel, and a block's columns start
+only after its rows. By that reasoning the term is logic that the admission
+rule leaves unreachable, like the row pass's skid; unlike the skid, no probe
+run has confirmed it.
+
+.. image:: release_1.4_rdoq4.png
+
+Not run or not checked
+----------------------
+
+- The release runs, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+  checkout of one commit for both configurations, have not run, so release
+  1.4 is not signed off.
+- The record runs used the bench of ``25c28e0``. The later bench adds the
+  ``reset_nested`` case that catches survivor 28, the latency judgement of
+  ``scan_order`` and the clock-gate bench's corrected window; those were run
+  in sign-off's bench, the four-state simulator and the gate, clock-gate
+  and stall benches of both configurations, not in a whole sign-off.
+- Further DRC draws (``--seed``) and the parasitic correlation
+  (``make rc-compare``) were not run on the release 1.4 layouts, so the new
+  19 ps hold margin of rdoq4 is not checked against the new layout's
+  optimism.
+- rdoq4's pipe-window power (``make pipe-power CONFIG=rdoq4``) was not
+  rerun; the integration notes keep release 1.3's figures for it and say so.
