@@ -328,9 +328,22 @@ Not run or not checked
   ``scan_order`` and the clock-gate bench's corrected window; those were run
   in sign-off's bench, the four-state simulator and the gate, clock-gate
   and stall benches of both configurations, not in a whole sign-off.
-- Further DRC draws (``--seed``) and the parasitic correlation
-  (``make rc-compare``) were not run on the release 1.4 layouts, so the new
-  19 ps hold margin of rdoq4 is not checked against the new layout's
-  optimism.
+- Further DRC draws (``--seed``) were not run on the release 1.4 layouts.
+- ``make rc-compare CONFIG=rdoq4`` on the record run's layout failed before
+  its endpoint table, because one of the 500 worst extracted setup endpoints
+  at SS has no placement estimate
+  (``gen_lane[1].u_lane.u_transform.u_kernel.r4[1][24]$_DFF_P_/D``). Its
+  worst-slack table did come out, and reads hold at FF +18.9 ps on global
+  route's estimate against +9.4 ps on the extraction, so the worst hold
+  path is about 9.5 ps optimistic, inside the 19 ps margin. Without the
+  endpoint table the new margin is not checked path by path:
+
+  .. code-block:: text
+
+      parasitics      setup SS  hold FF  hold SS setup FF  insertion  mean clk
+      placement           13.6     18.9     26.4    249.1      320.1     292.9
+      global_routing      19.2     18.9     33.2    252.9      317.3     288.4
+      extracted           26.9      9.4     25.9    255.8      333.6     303.3
+      sign-off            26.8     10.6     26.0    253.6                282.4
 - rdoq4's pipe-window power (``make pipe-power CONFIG=rdoq4``) was not
   rerun; the integration notes keep release 1.3's figures for it and say so.
