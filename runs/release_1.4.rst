@@ -333,10 +333,11 @@ Not run or not checked
   its endpoint table, because one of the 500 worst extracted setup endpoints
   at SS has no placement estimate
   (``gen_lane[1].u_lane.u_transform.u_kernel.r4[1][24]$_DFF_P_/D``). Its
-  worst-slack table did come out, and reads hold at FF +18.9 ps on global
-  route's estimate against +9.4 ps on the extraction, so the worst hold
-  path is about 9.5 ps optimistic, inside the 19 ps margin. Without the
-  endpoint table the new margin is not checked path by path:
+  worst-slack table did come out: the worst hold slack at FF is +18.9 ps
+  on global route's estimate and +9.4 ps on the extraction, 9.5 ps apart,
+  inside the 19 ps margin. These worst slacks need not be at one endpoint,
+  and without the endpoint table the new margin is not checked path by
+  path:
 
   .. code-block:: text
 
