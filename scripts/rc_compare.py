@@ -269,7 +269,8 @@ def read_endpoints(path):
     with open(path) as handle:
         for line in handle:
             name, slack = line.rstrip("\n").split("\t")
-            endpoints[name] = float(slack)
+            # An endpoint in several path groups is listed once a group.
+            endpoints[name] = min(float(slack), endpoints.get(name, float("inf")))
     if not endpoints:
         fail(f"{path}: no endpoints")
     return endpoints

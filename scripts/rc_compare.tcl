@@ -70,13 +70,21 @@ close $names
 # worst slack (ties included), found by its name, at one corner and check.
 set MATCH_COUNT 500
 proc write_matched {source corner check list file} {
-  set rows {}
+  # An endpoint in several path groups is listed once a group: it counts
+  # once, at its worst slack, as rc_compare.py counts it.
+  set worst_of [dict create]
   set handle [open $list]
   while {[gets $handle line] >= 0} {
     lassign [split $line \t] name slack
-    lappend rows [list $name $slack]
+    if {![dict exists $worst_of $name] || $slack < [dict get $worst_of $name]} {
+      dict set worst_of $name $slack
+    }
   }
   close $handle
+  set rows {}
+  dict for {name slack} $worst_of {
+    lappend rows [list $name $slack]
+  }
   set rows [lsort -real -index 1 $rows]
   if {[llength $rows] < $::MATCH_COUNT} {
     error "rc_compare: only [llength $rows] endpoints in $list"
