@@ -312,10 +312,53 @@ case) and 16, the column grant's ``!row_issue`` held at 1: a first beat
 now waits for every lane's last column of the block before, so a row never
 meets a column of another block on the kernel, and a block's columns start
 only after its rows. By that reasoning the term is logic that the admission
-rule leaves unreachable, like the row pass's skid; unlike the skid, no probe
-run has confirmed it.
+rule leaves unreachable, like the row pass's skid. A probe on the RTL of
+``a311e3b`` (a counter in a scratch copy of ``rdoq_transform``, not
+committed) ran the bench's 12 runs and each of its 12 test lists with seeds
+100 to 119, 252 runs a configuration, all ending in ``BENCH PASS``: no cycle
+had a row issue and a column request together, over 741,644 column grants
+in rdoq4 and 582,634 in rdoq. That is a probe over those runs, not a proof.
 
 .. image:: release_1.4_rdoq4.png
+
+Parasitic correlation
+---------------------
+
+``make rc-compare`` compares the flow's placement and global-route estimates
+on the routed database with sign-off's extraction of the record layout. On
+rdoq4 it first stopped before its endpoint table: an endpoint that stands in
+several path groups (the clock gates' enables, the context's level map) is
+listed once a group, and the estimate's session counted such rows twice when
+it chose the extraction's 500 worst, so the 500th endpoint of the Python
+side had no estimate. Both sides now count an endpoint once, at its worst
+slack (``21fc904``); its self-test still refuses an extraction with a tenth
+of its names lost and an estimate without the extraction's worst hold
+endpoint. Run on the record layouts of ``25c28e0`` with the scripts of
+``21fc904``, the estimate less the extraction over the 500 worst extracted
+endpoints, in ps (positive: the estimate is the kinder):
+
+.. code-block:: text
+
+    rdoq4           check       nets unlisted  median      p5     p95     p99     max
+    placement       setup SS     500        0   -12.1   -21.7    -4.3    -0.5     4.9
+    placement       hold FF      500       68     1.8     0.3     8.2    20.9    24.3
+    global_routing  setup SS     500        0    -8.9   -13.8    -2.8     2.9     6.1
+    global_routing  hold FF      500      124     1.6     0.1     9.2    11.0    12.1
+    rdoq
+    placement       setup SS     500        0   -11.5   -20.7    -3.0     0.0     8.3
+    placement       hold FF      500        9     0.6    -0.4     3.5     9.3    37.3
+    global_routing  setup SS     500        0    -6.0   -12.0     2.3     4.8     7.1
+    global_routing  hold FF      500       15     0.4    -0.7     6.4     8.9    12.6
+
+The global route's hold estimate is at most 12.1 ps kinder than the
+extraction at any of rdoq4's 500 worst hold endpoints at FF, inside its
+19 ps margin, so the margin now holds path by path over those endpoints.
+rdoq's worst is 12.6 ps against its 13 ps margin, 0.4 ps in hand. The
+placement estimate is up to 24.3 ps (rdoq4) and 37.3 ps (rdoq, at
+``u_front.in_qidx[1]``) kinder; the repair after global routing works on
+the global route's estimate. For setup at SS the global route's estimate is
+at most 6.1 ps (rdoq4) and 7.1 ps (rdoq) kinder, inside the setup margins
+of 9 and 8 ps.
 
 Not run or not checked
 ----------------------
@@ -329,22 +372,8 @@ Not run or not checked
   in sign-off's bench, the four-state simulator and the gate, clock-gate
   and stall benches of both configurations, not in a whole sign-off.
 - Further DRC draws (``--seed``) were not run on the release 1.4 layouts.
-- ``make rc-compare CONFIG=rdoq4`` on the record run's layout failed before
-  its endpoint table, because one of the 500 worst extracted setup endpoints
-  at SS has no placement estimate
-  (``gen_lane[1].u_lane.u_transform.u_kernel.r4[1][24]$_DFF_P_/D``). Its
-  worst-slack table did come out: the worst hold slack at FF is +18.9 ps
-  on global route's estimate and +9.4 ps on the extraction, 9.5 ps apart,
-  inside the 19 ps margin. These worst slacks need not be at one endpoint,
-  and without the endpoint table the new margin is not checked path by
-  path:
-
-  .. code-block:: text
-
-      parasitics      setup SS  hold FF  hold SS setup FF  insertion  mean clk
-      placement           13.6     18.9     26.4    249.1      320.1     292.9
-      global_routing      19.2     18.9     33.2    252.9      317.3     288.4
-      extracted           26.9      9.4     25.9    255.8      333.6     303.3
-      sign-off            26.8     10.6     26.0    253.6                282.4
+- ``make rc-compare`` first failed on rdoq4's record layout before its
+  endpoint table (``1 of the 500 worst extracted endpoints have no
+  estimate``); the cause and its run are under Parasitic correlation.
 - rdoq4's pipe-window power (``make pipe-power CONFIG=rdoq4``) was not
   rerun; the integration notes keep release 1.3's figures for it and say so.

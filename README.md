@@ -119,7 +119,9 @@ Record run `make signoff CONFIG=rdoq4 THREADS=8 SIGNOFF_ARGS=--record` on
   Survivor 102 (106 in rdoq4) sits in the row pass's skid, which no legal
   input reaches now that a first beat waits for the previous block's last
   column, and rdoq4's survivor 16, the column grant's `!row_issue`, is by
-  the same reasoning unreachable. Survivor 5 (7 in rdoq4), the column pass's
+  the same reasoning unreachable; a probe over 252 bench runs a
+  configuration found no cycle with a row issue and a column request
+  together (`runs/release_1.4.rst`), which is no proof. Survivor 5 (7 in rdoq4), the column pass's
   wait for a free coefficient slot, is reachable under host-loaded scan
   orders, but no bench run reaches it yet.
 - The admission prediction takes the vertical class as the slowest, which
