@@ -8,10 +8,11 @@ runs on one clipped GDS a window (drc/windowN.gds), which keeps whole every
 shape that reaches into the window. The window is the cell of a COUNT x
 COUNT grid over the die (COUNT squared is the check's window count) that
 the most shapes of the clip reach.
-A clip with no drawn shape, whose shapes reach several cells equally, or
-whose cell another clip of the run already holds (a few cells at the edge
-of an empty region can fill the clips of two windows alike) is counted
-apart and covers nothing here. OUT_TSV gets one
+A clip with no drawn shape, whose shapes reach several cells equally, in
+which no cell is reached by SHARE of the shapes (a few long wires across
+the window), or whose cell another clip of the run already holds (a few
+cells at the edge of an empty region can fill the clips of two windows
+alike) is counted apart and covers nothing here. OUT_TSV gets one
 row a run and window, and the last line of the output gives the windows
 covered by all runs together.
 """
@@ -37,19 +38,13 @@ def fail(message):
     sys.exit(f"drc_windows.py: {message}")
 
 
-class ClipError(Exception):
-    """A clip that the script cannot place, raised in a worker so that the
-    pool hands it back to the parent: an exit there would leave the pool
-    waiting for a result that never comes."""
-
-
 def window_cell(path, pitch, count):
     """The window's grid cell, or None for a clip with no drawn shape.
 
     A clip keeps whole every shape and cell that reaches into its window, so
     the window is the grid cell that the most shapes reach, within the clip's
-    margin, and at least SHARE of them. Where several cells tie, the clip
-    cannot tell its window (a few cells at the edge of an empty region).
+    margin, and at least SHARE of them. Where several cells tie, or none
+    reaches SHARE, the clip cannot tell its window.
     """
     layout = kdb.Layout()
     layout.read(path)
@@ -74,10 +69,8 @@ def window_cell(path, pitch, count):
         return None
     reach = reach.cumsum(axis=0).cumsum(axis=1)[:count, :count]
     most = int(reach.max())
-    if most < SHARE * shapes:
-        raise ClipError(f"{path}: no window is reached by {SHARE:.0%} of its {shapes} shapes (at most {most})")
     cells = [tuple(int(value) for value in cell) for cell in numpy.argwhere(reach == most)]
-    if len(cells) > 1:
+    if most < SHARE * shapes or len(cells) > 1:
         return AMBIGUOUS
     return cells[0]
 
@@ -114,10 +107,7 @@ def main():
         empty = 0
         unknown = 0
         with multiprocessing.Pool(JOBS) as pool:
-            try:
-                found = pool.starmap(window_cell, [(clip, pitch, count) for clip in clips])
-            except ClipError as error:
-                fail(str(error))
+            found = pool.starmap(window_cell, [(clip, pitch, count) for clip in clips])
         for clip, cell in zip(clips, found):
             if cell is None:
                 empty += 1
