@@ -8,9 +8,11 @@ interface note, and the build in the specification. Figures below come from
 rdoq's release 1.4 record run (``make signoff CONFIG=rdoq THREADS=8
 SIGNOFF_ARGS=--record`` on ``25c28e0``, ``runs/release_1.4.rst``) unless
 another run is named. Release 1.4 is a new layout of the repaired RTL in the
-same outline, with the same pins and macro placement as releases 1.1 to 1.3,
-and is not signed off yet: its release runs from a clean checkout have not
-run.
+same outline, with the same pins and macro placement as releases 1.1 to 1.3.
+It is signed off at ``a311e3b``: the release runs from a clean checkout of
+that commit (``SIGNOFF_ARGS=--release``) passed for both configurations and
+rebuilt the record runs' layouts unchanged, so the record runs' figures are
+the release's.
 
 Four-lane derivative
 --------------------
@@ -399,53 +401,51 @@ sessions at TT and at SS, 0.63 V, 100 C. Figures in mW:
      - whole run
      - 21,218.75 to 23,792.75 ns
      - whole run
-     - 21,236.75 to 23,888.75 ns
+     - 21,220.75 to 23,794.75 ns
    * - Total at TT
      - 53.8
      - 106.0
-     - 62.2
-     - 128.3
+     - 62.3
+     - 131.0
    * - Macros at TT (locked figures and views)
      - 45.5
      - 73.1
      - 52.3
-     - 87.6
+     - 88.9
    * - Standard cells at TT
      - 8.3
      - 32.9
      - 10.0
-     - 40.6
+     - 42.1
    * - Leakage at TT
      - 2.53
      - 2.46
-     - 2.95
-     - 2.88
+     - 2.97
+     - 2.90
    * - Total at SS 100 C
      - 54.3
      - 101.7
-     - 62.7
-     - 122.9
+     - 62.9
+     - 125.5
    * - Leakage at SS 100 C
      - 4.51
      - 4.03
-     - 5.15
-     - 4.69
+     - 5.33
+     - 4.81
    * - Static drop, VDD / VSS
      - 0.95% / 1.13%
      - 1.12% / 1.44%
-     - 1.02% / 0.76%
-     - 1.14% / 1.14%
+     - 0.70% / 0.68%
+     - 1.16% / 1.17%
 
 The drop at the window's power is sign-off's own check run on that
 window's activity, not a scaled figure: the window's extra power lies in
 other places than the workload's, and scaling the workload's drop by the
 power ratio would give 1.87% and 2.23% for rdoq. At the sustained rate the
 pipe's grid must keep its own drop within 1.88% (VDD) and 1.56% (VSS) for
-rdoq, and 1.86% and 1.86% for rdoq4. The window is one seed of dense 8x8
+rdoq, and 1.84% and 1.83% for rdoq4. The window is one seed of dense 8x8
 blocks with the ring idle, its activity comes from a zero-delay simulation,
 so glitches are left out, and the locked macro figures do not follow
-activity. rdoq's figures are from its release 1.4 record run (``make
-power-report`` for the split and SS) and ``make pipe-power`` on the same
-layout. rdoq4's are still those of release 1.3's layout: the workload's from
-its record run (``make power-report CONFIG=rdoq4``), the window's from
-``make pipe-power CONFIG=rdoq4`` on the same layout.
+activity. Both configurations' figures are from their release 1.4 record
+runs (``make power-report`` for the split and SS) and ``make pipe-power`` on
+the same layouts, which the release runs rebuilt unchanged.

@@ -6,7 +6,8 @@ One row for each run that decided something. Timing is at SS with 5% OCV and
 give its own estimate of the layout. Area is standard-cell area without the
 macros (7,286 um2 with three lanes). The DRC column counts the markers on
 the windows that the deck ran on: 116 of the die's 576 in sign-off's default
-draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
+draw (``release_1.1.rst``, ``release_1.2.rst`` and ``release_1.4.rst`` list
+the further draws).
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +323,39 @@ draw (``release_1.1.rst`` and ``release_1.2.rst`` list the further draws).
      - 0 (116 windows)
      - 115,988
      - 16,419
+     - ``release_1.4.rst``
+   * - rdoq4, release 1.4 record run
+     - ``25c28e0``
+     - GDS, whole sign-off (all but ``rebuilt``)
+     - +26.8 (SS)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 (136 windows)
+     - 157,168
+     - 21,444
+     - ``release_1.4.rst``
+   * - rdoq, release 1.4 run (clean checkout, ``--release``)
+     - ``a311e3b``
+     - GDS, whole sign-off (SIGNOFF PASS), the record run's layout
+     - +6.8 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (116 windows; 6 further draws)
+     - 115,988
+     - 16,419
+     - ``release_1.4.rst``
+   * - rdoq4, release 1.4 run (clean checkout, ``--release``)
+     - ``a311e3b``
+     - GDS, whole sign-off (SIGNOFF PASS), the record run's layout
+     - +26.8 (SS)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 (136 windows; 6 further draws)
+     - 157,168
+     - 21,444
      - ``release_1.4.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in

@@ -321,6 +321,100 @@ in rdoq4 and 582,634 in rdoq. That is a probe over those runs, not a proof.
 
 .. image:: release_1.4_rdoq4.png
 
+Release runs
+------------
+
+Two clean clones of ``a311e3b``, one a configuration, each with an empty
+build folder and the locked files in place (``signoff lock``: ``LOCK
+PASS``), ran side by side at eight threads each:
+
+.. code-block:: text
+
+    make signoff CONFIG=rdoq  THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--release   (119 minutes)
+    make signoff CONFIG=rdoq4 THREADS=8 SIGNOFF_JOBS=2 SIGNOFF_ARGS=--release   (209 minutes)
+
+Each rebuilt every stage from the RTL, and each stage's result equals its
+record run's on ``25c28e0`` (SHA-256, first twelve digits; the GDS compared
+without its date records, which hold the time of writing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - rdoq, record and release
+     - rdoq4, record and release
+   * - Synthesized netlist
+     - ``426d65940364``
+     - ``90366c5e2872``
+   * - Placed DEF
+     - ``fb8e07e65165``
+     - ``6a7c27a5ef98``
+   * - DEF after the tree
+     - ``57d0832e532f``
+     - ``22da401e43fb``
+   * - Final DEF
+     - ``802d400f76b4``
+     - ``494f1aea99d9``
+   * - Final netlist
+     - ``56a2a92e530a``
+     - ``cef443a4b21d``
+   * - GDS without dates
+     - ``716fc49bb609``
+     - ``9edea61f0fba``
+
+Both releases give sign-off's figures of their record runs, and ``record``
+found all 20 of them within 2% of ``runs/signoff.csv``; ``rebuilt`` found
+the 8 committed views of each equal to the rebuilt ones. The bench is the
+one of ``a311e3b``, so the later ``reset_nested`` case, ``scan_order``'s
+latency judgement and the clock-gate bench's corrected window ran in a
+whole sign-off for the first time here. rdoq's run:
+
+.. code-block:: text
+
+    SIGNOFF PASS rdoq: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 4760 s
+            note: survivor 5 (all): rtl/rdoq_quant.sv:201: ...occupied[0] stuck at 0 in '~occupied'
+            note: survivor 96 (control): rtl/rdoq_kernel.sv:661: 'valid0 | valid1 | valid2' stuck at 1
+            note: survivor 102 (control): rtl/rdoq_row_pass.sv:237: bit 0 of a constant inverted in 'skid_count == 2'd1'
+    PASS  drc          3 of 3 items passed, 4602 s
+            note: the deck ran on 116 of the die's 576 windows; --seed draws others
+    scan_shift_sim: 64 of 64 chains pass
+    PASS handoff-liberty-check SS: 778 port slacks and 8 reset arcs within 0.5 ps
+    PASS handoff-liberty-check SS shift: 2 port slacks and 0 reset arcs within 0.5 ps
+    PASS pin trial: 99 nets routed without overflow, markers or opens
+    make signoff: every part passed
+
+Mutants 29 of 30 and control 18 of 20, coverage 99.0% of lines and 98.3%
+of branches. Every own part passed, each self-test among them refusing its
+spoiled input.
+
+rdoq4's run:
+
+.. code-block:: text
+
+    SIGNOFF PASS rdoq4: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 9226 s
+            note: survivor 7 (all): rtl/rdoq_quant.sv:201: ...occupied[0] stuck at 0 in '~occupied'
+            note: survivor 16 (all): rtl/rdoq_transform.sv:144: '!row_issue' stuck at 1
+            note: survivor 97 (control): rtl/rdoq_kernel.sv:661: 'valid0 | valid1 | valid2' stuck at 1
+            note: survivor 106 (control): rtl/rdoq_row_pass.sv:237: bit 0 of a constant inverted in 'skid_count == 2'd1'
+    PASS  drc          3 of 3 items passed, 8832 s
+            note: the deck ran on 136 of the die's 676 windows; --seed draws others
+    scan_shift_sim: 80 of 80 chains pass
+    PASS final slow hold buffers 4.01% of cell area (under 10%)
+    PASS handoff-liberty-check SS: 818 port slacks and 8 reset arcs within 0.5 ps
+    PASS pin trial: 99 nets routed without overflow, markers or opens
+    make signoff: every part passed
+
+Mutants 28 of 30 and control 18 of 20, coverage 99.0% of lines and 98.3%
+of branches. Survivor 28 of the record run is caught now. Survivors 7 and
+106 are rdoq's 5 and 102, 97 is the kernel's clock gate (rdoq's 96), and 16
+is the column grant's term discussed under the record run.
+
 Parasitic correlation
 ---------------------
 
@@ -360,20 +454,66 @@ the global route's estimate. For setup at SS the global route's estimate is
 at most 6.1 ps (rdoq4) and 7.1 ps (rdoq) kinder, inside the setup margins
 of 9 and 8 ps.
 
+Pipe power of rdoq4
+-------------------
+
+``make power-report CONFIG=rdoq4`` and ``make pipe-power CONFIG=rdoq4`` ran
+on rdoq4's record layout, which the release run rebuilt unchanged; the
+integration notes' power table takes their figures:
+
+.. code-block:: text
+
+                                                           window      whole
+    TT power_mw (sign-off)                                131.011     62.283
+    TT standard cells (sign-off)                           42.129      9.994
+    SS 100 C total, own session, with locked macros       125.458     62.906
+    SS 100 C leakage, own session                           4.811      5.332
+    static drop VDD %, sign-off, at this power              1.163      0.697
+    static drop VSS %, sign-off, at this power              1.165      0.676
+
+The window (``signoff/rdoq4_pipe.toml``) came out as committed. Release
+1.3's window gave 128.3 mW and a drop of 1.14% on each rail.
+
+DRC draws
+---------
+
+Sign-off's DRC runs the deck on a sample of the die's windows, another for
+each ``--seed``. Beside the release runs' default draws, further draws ran
+on the same layouts (``signoff run signoff/NAME.toml --only drc --seed N``,
+each into a folder of its own): seeds 7 to 12 on rdoq's release build, and
+seeds 1 to 6 on rdoq4's record build (``make drc-draws CONFIG=rdoq4``'s
+command, which the release run rebuilt unchanged). Every draw passed with
+0 violations:
+
+.. code-block:: text
+
+    rdoq:         drc pass, 0 violations, 115 windows told apart, 1 not, ... 115 in all
+    drc14_seed7:  drc pass, 0 violations, 114 windows told apart, 2 not, ... 192 in all
+    ...
+    drc14_seed12: drc pass, 0 violations, 114 windows told apart, 2 not, ... 321 in all
+    the L has 432 windows: 320 drawn, 112 never drawn
+
+    rdoq4:        drc pass, 0 violations, 135 windows told apart, 1 not, ... 135 in all
+    seed1:        drc pass, 0 violations, 136 windows told apart, 0 not, ... 229 in all
+    ...
+    seed6:        drc pass, 0 violations, 136 windows told apart, 0 not, ... 403 in all
+    the L has 507 windows: 403 drawn, 104 never drawn
+
+The coverage lines are ``scripts/drc_windows.py`` on the default draw and
+the six seeds of each. It first stopped on rdoq's seed 9 (``window115.gds:
+no window is reached by 95% of its 73 shapes (at most 43)``), a clip that a
+few long wires cross; such a clip is now counted apart and covers nothing,
+as a clip that ties between windows already was. rdoq4's table and its list
+of the L's windows that no draw reached (``runs/rdoq4_drc_windows.tsv``,
+``runs/rdoq4_drc_undrawn.tsv``) now hold these draws; release 1.3's stand at
+``3d37843``. rdoq's table (``runs/drc_windows.tsv``) keeps release 1.2's
+draws, and the coverage of its release 1.4 draws is the line above.
+
 Not run or not checked
 ----------------------
 
-- The release runs, ``make signoff SIGNOFF_ARGS=--release`` from a clean
-  checkout of one commit for both configurations, have not run, so release
-  1.4 is not signed off.
-- The record runs used the bench of ``25c28e0``. The later bench adds the
-  ``reset_nested`` case that catches survivor 28, the latency judgement of
-  ``scan_order`` and the clock-gate bench's corrected window; those were run
-  in sign-off's bench, the four-state simulator and the gate, clock-gate
-  and stall benches of both configurations, not in a whole sign-off.
-- Further DRC draws (``--seed``) were not run on the release 1.4 layouts.
-- ``make rc-compare`` first failed on rdoq4's record layout before its
-  endpoint table (``1 of the 500 worst extracted endpoints have no
-  estimate``); the cause and its run are under Parasitic correlation.
-- rdoq4's pipe-window power (``make pipe-power CONFIG=rdoq4``) was not
-  rerun; the integration notes keep release 1.3's figures for it and say so.
+- Sign-off's DRC drew 320 of the 432 windows of rdoq's L and 403 of the 507
+  of rdoq4's; the rest were never drawn on the release 1.4 layouts.
+- Survivor 5 (7 in rdoq4), the column pass's wait for a free coefficient
+  slot, is reachable under host-loaded scan orders, but no bench run
+  reaches it and no test that catches it was written in this release.

@@ -14,22 +14,22 @@ L-shaped outline whose north-east quarter is left to reconstruction.
 The picture is `rdoq`'s routed layout of release 1.4, drawn by `make picture
 doc-picture` from the final DEF of its record run.
 
-**Status: release 1.4, not signed off yet.** Release 1.4 repairs the walk's
-context map, admission control and the ring node's reset, and times
-`scan_en` in the shift mode with arcs in the hand-off models (rows F1 to F4
-of `doc/design_review.rst`, `runs/release_1.4.rst`). Both configurations were
-synthesized and laid out again in their frozen outlines with their pin edges
-and order. Their record runs (`make signoff CONFIG=NAME THREADS=8
-SIGNOFF_ARGS=--record`) passed every sign-off check but `rebuilt`, which
-compares the committed views with the new ones before they were committed;
-the figures below are theirs. The release runs, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of one commit, have not run, so
-release 1.4 is not signed off.
+**Status: release 1.4, signed off at commit `a311e3b`.** Release 1.4
+repairs the walk's context map, admission control and the ring node's
+reset, and times `scan_en` in the shift mode with arcs in the hand-off
+models (rows F1 to F4 of `doc/design_review.rst`, `runs/release_1.4.rst`).
+Both configurations were synthesized and laid out again in their frozen
+outlines with their pin edges and order. Their release runs, `make signoff
+CONFIG=NAME THREADS=8 SIGNOFF_ARGS=--release` (rdoq with `SIGNOFF_JOBS=3`)
+from a clean checkout of `a311e3b` with an empty build folder, gave
+`SIGNOFF PASS` with every own part passed, for `rdoq` and for `rdoq4`. They
+rebuilt the layouts of the record runs on `25c28e0` unchanged (netlists and
+DEFs bit for bit, the GDS but for its date records); the figures below are
+theirs.
 
-The last signed-off release is release 1.3 (commit `3d37843`,
-`runs/release_1.3.rst`), whose RTL has the faults above. No ECO script or
-patch belongs to release 1.4 or to release 1.3; release 1.1's pin ECO runs
-at its commit `51abc03` (`runs/release_1.1.rst`).
+No ECO script or patch belongs to release 1.4 or to release 1.3 (commit
+`3d37843`, `runs/release_1.3.rst`); release 1.1's pin ECO runs at its commit
+`51abc03` (`runs/release_1.1.rst`).
 
 ## Configurations
 
@@ -52,7 +52,7 @@ clock's mean arrival, the stricter reading. Its views take their own names
 
 ## Targets and results
 
-Routed figures come from each configuration's record run of release 1.4, at
+Routed figures come from each configuration's release run of release 1.4, at
 SS, 0.63 V, 100 C with 5% OCV, hold also at TT and FF, and bench figures from
 the same runs. Setup and hold slacks are estimates in both configurations,
 because the SRAM macros' only timing view is typical (`tt_1.0_25.0`) and
@@ -60,8 +60,8 @@ serves the SS and FF corners with a 10% derate.
 
 ### rdoq
 
-Record run `make signoff CONFIG=rdoq THREADS=8 SIGNOFF_ARGS=--record` on
-`25c28e0`.
+Release run `make signoff CONFIG=rdoq THREADS=8 SIGNOFF_ARGS=--release` on
+`a311e3b`, whose layout equals the record run's on `25c28e0`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,15 +79,15 @@ Record run `make signoff CONFIG=rdoq THREADS=8 SIGNOFF_ARGS=--record` on
 | Latency, last beat to record | at most 120 cycles | 108 (`latency`); 109 in each admission test; 118 under the slowest 2D table in `scan_order` | sign-off bench |
 | Die area (goal from the freeze) | at most 53,416.5 um2 | 53,416.5 um2 | sign-off goals |
 | Scan chains | at most 300 flops | 64 chains, 15,359 scan flops, all shifting clean on the final netlist | `make scan-shift`, `check-floorplan-final` |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | sign-off coverage |
-| Mutants | sign-off's bars (85% all, 70% control) | 28 of 30, control 18 of 20 in the record run; 29 of 30 with the later `reset_nested` case | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | sign-off coverage |
+| Mutants | sign-off's bars (85% all, 70% control) | 29 of 30, control 18 of 20 | sign-off mutants |
 | Cells | planned 50,000 (estimate) | 103,564 synthesized, 115,988 placed | sign-off size and placement |
-| DRC | no marker beyond a stock block's | 0 (116 windows of the default draw) | sign-off drc |
+| DRC | no marker beyond a stock block's | 0 in the default draw (116 windows) and in 6 further draws, 320 of the L's 432 windows in all | sign-off drc |
 
 ### rdoq4
 
-Record run `make signoff CONFIG=rdoq4 THREADS=8 SIGNOFF_ARGS=--record` on
-`25c28e0`.
+Release run `make signoff CONFIG=rdoq4 THREADS=8 SIGNOFF_ARGS=--release` on
+`a311e3b`, whose layout equals the record run's on `25c28e0`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -105,15 +105,13 @@ Record run `make signoff CONFIG=rdoq4 THREADS=8 SIGNOFF_ARGS=--record` on
 | Latency | at most 120 cycles | 109 (`latency` and each admission test); 118 under the slowest 2D table in `scan_order` | sign-off bench |
 | Die area (goal) | at most 65,515.6 um2 | 65,515.5 um2 | sign-off goals |
 | Scan chains | at most 300 flops, all shifting clean on the final netlist | 80 chains, all 80 shift clean | `make scan-shift`, `check-floorplan-final` |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.2% branches | sign-off coverage |
-| Mutants | sign-off's bars (85% all, 70% control) | 27 of 30; control 18 of 20 by the design's own bench, which a release counts (19 of 20 with the gate bench), in the record run | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | sign-off coverage |
+| Mutants | sign-off's bars (85% all, 70% control) | 28 of 30; control 18 of 20 by the design's own bench, which a release counts (19 of 20 with the gate bench) | sign-off mutants |
 | Cells | sign-off's ceiling of 150,000 (plan: 100,000, an estimate) | 135,773 synthesized; 157,168 placed | sign-off size and placement |
-| DRC | no marker beyond a stock block's | 0 (136 windows of the default draw) | sign-off drc |
+| DRC | no marker beyond a stock block's | 0 in the default draw (136 windows) and in 6 further draws, 403 of the L's 507 windows in all | sign-off drc |
 
 **Open.**
 
-- Release 1.4 is not signed off until its release runs pass from a clean
-  checkout of one commit, for `rdoq` and for `rdoq4`.
 - Mutant survivor 96 (the kernel's clock gate held open while idle) changes
   no port, so only the separate gate bench (`make gate-bench`) catches it.
   Survivor 102 (106 in rdoq4) sits in the row pass's skid, which no legal
@@ -121,17 +119,17 @@ Record run `make signoff CONFIG=rdoq4 THREADS=8 SIGNOFF_ARGS=--record` on
   column, and rdoq4's survivor 16, the column grant's `!row_issue`, is by
   the same reasoning unreachable; a probe over 252 bench runs a
   configuration found no cycle with a row issue and a column request
-  together (`runs/release_1.4.rst`), which is no proof. Survivor 5 (7 in rdoq4), the column pass's
-  wait for a free coefficient slot, is reachable under host-loaded scan
-  orders, but no bench run reaches it yet.
+  together (`runs/release_1.4.rst`), which is no proof. Survivor 5 (7 in
+  rdoq4), the column pass's wait for a free coefficient slot, is reachable
+  under host-loaded scan orders, but no bench run reaches it yet.
 - The admission prediction takes the vertical class as the slowest, which
   holds for the fixed classes and the AV1 zig-zag but not for every
   host-loaded 2D table. The slowest tables tried end a walk up to 9 cycles
   later than predicted, and the 12 cycles in hand leave a worst of 118
   cycles, 2 under the limit (`scan_order`).
-- Sign-off's DRC samples windows, and the release 1.4 layouts were drawn only
-  in the default draw of their record runs; `runs/release_1.3.rst` lists the
-  draws of the earlier layouts.
+- Sign-off's DRC samples windows: seven draws of each release 1.4 layout
+  left 112 of rdoq's 432 windows and 104 of rdoq4's 507 undrawn
+  (`runs/release_1.4.rst`, `runs/rdoq4_drc_undrawn.tsv`).
 - The hand-off SDC counts output delays from its reference register in a way
   that is kind to the pipe's outputs; the path classes time them under the
   stricter reading too, and none misses.
@@ -186,9 +184,9 @@ its self-test (`make ci-rdoq4`). It took 7 minutes on the machine's 15 cores
 on a clean clone of `ba1a7d0` with an empty `HOME`, beside rdoq4's record
 run.
 
-`make signoff` runs outside CI, in about two hours for `rdoq` (110 minutes
-in its release 1.4 record run at three sign-off jobs) and three to four hours
-for `rdoq4` at sign-off's two jobs (201 minutes in its record run),
+`make signoff` runs outside CI, in about two hours for `rdoq` (119 minutes
+in its release 1.4 release run at three sign-off jobs) and three to four
+hours for `rdoq4` at sign-off's two jobs (209 minutes in its release run),
 the two side by side at eight threads each on 15 cores: it
 rebuilds every stage to the GDS and the hand-off views, and then runs every
 part even after a failure: the shift simulation through every chain of the
