@@ -316,7 +316,7 @@ rule leaves unreachable, like the row pass's skid. A probe on the RTL of
 ``a311e3b`` (a counter in a scratch copy of ``rdoq_transform``, not
 committed) ran the bench's 12 runs and each of its 12 test lists with seeds
 100 to 119, 252 runs a configuration, all ending in ``BENCH PASS``: no cycle
-had a row issue and a column request together, over 741,644 column grants
+had a row issue and a column request together, over 778,618 column grants
 in rdoq4 and 582,634 in rdoq. That is a probe over those runs, not a proof.
 
 .. image:: release_1.4_rdoq4.png
