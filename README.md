@@ -180,9 +180,8 @@ clock-gate bench, the bench of the other clock gates
 (`make clock-gate-bench`) and the rate-bank stall bench
 (`make stall-bench`), each with its self-test, all for `rdoq`. For `rdoq4`
 it runs sign-off's lock, design and bench checks and the stall bench with
-its self-test (`make ci-rdoq4`). It took 7 minutes on the machine's 15 cores
-on a clean clone of `ba1a7d0` with an empty `HOME`, beside rdoq4's record
-run.
+its self-test (`make ci-rdoq4`). It took 7 minutes (401 s) on the machine's
+15 cores on a clean clone of `308eef3` with an empty `HOME`.
 
 `make signoff` runs outside CI, in about two hours for `rdoq` (119 minutes
 in its release 1.4 release run at three sign-off jobs) and three to four
