@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
-      "+test=types,scan_order +seed=3",
+      "+test=types,scan_order,half_steps +seed=3",
       "+test=extremes,admission_follow +seed=4",
       "+test=backpressure,admission_stall +seed=5",
       "+test=reset_core,crossing_core +seed=6",

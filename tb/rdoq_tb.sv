@@ -748,6 +748,107 @@ module rdoq_tb;
     wait_outputs();
   endtask
 
+  // ADST4 ROUNDING AT HALF STEPS
+  // Random residuals seldom bring an ADST4 sum to within a unit of a half step, where
+  // rs(v, 13) decides by its rounding alone (interface note, Transform). Each block here
+  // brings one of the four ADST4 sums, of ADST or of FLIPADST, in the row pass or in the
+  // column pass, to 4096 modulo 8192, the half step, which rounds up; in the column pass
+  // also to 4095 and 4097 (row pass sums are multiples of 4). Every lane takes the block's
+  // type, so the winner's cost in the record, its levels and its coefficients all follow
+  // the rounded output.
+
+  // ADST4's sums before their rounding, in the order of its outputs
+  function automatic void adst4_sums(vec8_t u, output longint p [4]);
+    longint p0 = S1 * u[0] + S2 * u[1] + S4 * u[3];
+    longint p2 = S4 * u[0] - S1 * u[1] + S2 * u[3];
+    longint p3 = S3 * u[2];
+    p[0] = p0 + p3;
+    p[1] = S3 * (u[0] + u[1] - u[3]);
+    p[2] = p2 - p3;
+    p[3] = p2 - p0 + p3;
+  endfunction
+
+  // one row (column = 0) or column of a 4x4 array as a kernel's input, reversed for FLIPADST
+  function automatic vec8_t line_input(longint a [16], bit column, int line, bit flip);
+    vec8_t u = '{default: 0};
+    for (int k = 0; k < 4; k++) begin
+      int n = flip ? 3 - k : k;
+      u[k] = column ? a[n * 4 + line] : a[line * 4 + n];
+    end
+    return u;
+  endfunction
+
+  // row r of the row pass of a 4x4 block, from its kernel inputs x = 4 * residual
+  function automatic void row_pass_line(longint x [16], int kind, int r, ref longint rows [16]);
+    vec8_t y = kernel(kind, 4, line_input(x, 0, r, 0));
+    for (int c = 0; c < 4; c++) rows[r * 4 + c] = sat16(y[c]);
+  endfunction
+
+  // whether some line of the pass holds output j's sum at the residue modulo 8192
+  function automatic bit sum_at(longint a [16], bit column, bit flip, int j, int residue);
+    longint p [4];
+    for (int line = 0; line < 4; line++) begin
+      adst4_sums(line_input(a, column, line, flip), p);
+      if (((p[j] % 8192) + 8192) % 8192 == residue) return 1;
+    end
+    return 0;
+  endfunction
+
+  int half_steps = 0;
+  longint unsigned half_step_hash = 0;  // of the blocks sent, to compare simulators' stimulus
+
+  // A random 4x4 block of small residuals, one of which is stepped outward from 0 through
+  // the residual range until the sum is found; another block and position while it is not.
+  task automatic send_half_step(bit column, int kind, int j, int residue);
+    int adst_types [2][4] = '{'{2, 3, 8, 13}, '{1, 3, 7, 12}};  // horizontal, vertical
+    int flip_types [2][4] = '{'{5, 6, 7, 15}, '{4, 6, 8, 14}};
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      block_t b;
+      longint x [16], rows [16];
+      int t, at, k, plane, qidx, lambda;
+      // one draw a statement, so that every simulator draws in the same order
+      k = pick(S_TEST, 0, 3);
+      t = (kind == K_ADST) ? adst_types[column][k] : flip_types[column][k];
+      at = pick(S_TEST, 0, 15);
+      plane = pick(S_BLOCK, 0, 1);
+      qidx = pick_qidx(1);
+      lambda = pick(S_BLOCK, 0, 16);
+      b = make_block(S_BLOCK, 0, 1'(plane), qidx, lambda, {LANES{4'(t)}}, R_RANDOM, 48);
+      for (int q = 0; q < 16; q++) x[q] = 4 * longint'($signed(b.res[q]));
+      for (int r = 0; r < 4; r++) row_pass_line(x, horizontal_kernel(t), r, rows);
+      for (int step = 0; step < 4096; step++) begin
+        int v = (step % 2) ? -(step + 1) / 2 : step / 2;  // 0, -1, 1, -2, ..., -2048
+        b.res[at] = 12'(v);
+        x[at] = 4 * v;
+        if (column) row_pass_line(x, horizontal_kernel(t), at / 4, rows);
+        if (sum_at(column ? rows : x, column, kind == K_FLIPADST, j, residue)) begin
+          for (int q = 0; q < 16; q++)
+            half_step_hash = splitmix(half_step_hash ^ {22'(lambda), 8'(qidx), 1'(plane), 4'(t), 12'(q), b.res[q]});
+          send(b);
+          half_steps++;
+          return;
+        end
+      end
+    end
+    fail($sformatf("no block found with ADST4 sum %0d at %0d modulo 8192 in the %s pass (%s)",
+                   j, residue, column ? "column" : "row", (kind == K_ADST) ? "ADST" : "FLIPADST"));
+  endtask
+
+  task automatic test_half_steps();
+    int kinds [2] = '{K_ADST, K_FLIPADST};
+    int residues [3] = '{4096, 4095, 4097};
+    readies(READY_RANDOM, READY_RANDOM, READY_RANDOM, 80);
+    for (int column = 0; column < 2; column++)
+      foreach (kinds[f])
+        for (int j = 0; j < 4; j++)
+          for (int m = 0; m < (column ? 3 : 1); m++)
+            repeat (2) send_half_step(1'(column), kinds[f], j, residues[m]);
+    wait_outputs();
+    $display("half_steps: %0d blocks with an ADST4 sum at or next to a half step, stimulus hash %016h",
+             half_steps, half_step_hash);
+    if (half_steps != 64) fail($sformatf("%0d blocks at half steps sent, 64 planned", half_steps));
+  endtask
+
   task automatic test_extremes();
     logic [LANES-1:0][3:0] t4 = lane_types(9, 0, 11, 5);
     logic [LANES-1:0][3:0] last_dct = {4'd0, {(LANES - 1){4'd9}}};
@@ -1892,6 +1993,7 @@ module rdoq_tb;
         "admission_follow": test_admission_follow();
         "reset_nested": test_reset_nested();
         "reset_release": test_reset_release();
+        "half_steps":   test_half_steps();
         default:        finish_fail({"unknown test ", tests[i]});
       endcase
     end
