@@ -138,3 +138,70 @@ of the new gates' enables. ``make clock-gate-bench`` checks those gates in
 idle cycles, and its self-test holds the transpose and coefficient buffers'
 write gates open on a copy of the RTL and must see the bench fail; it was
 not run on a netlist.
+
+ADST4 sums at half steps
+------------------------
+
+A one-line fault outside sign-off's draw passed every run of the bench at
+``07bc4b5``: in ``rtl/rdoq_kernel.sv``, line 548, the ``+ W'(z_use)`` that
+completes the negation of ``s3 u2`` in ADST4's third output (unit 1 of stage
+K, ``y2 = rs(p2 - p3, 13)``) turned into ``- W'(z_use)``. The sum then falls
+2 short, which changes the rounded output only when ``p2 - p3`` is 4096 or
+4097 modulo 8192: at the half step or one above it. Random residuals reach
+that about twice in 8192 sums, and the row pass, whose inputs are 4 times
+the residual, only at the half step itself.
+
+The ``half_steps`` test (in the seed 3 run, ``+test=types,scan_order,half_steps
++seed=3``, both configurations) sends 64 4x4 blocks. Each brings one of
+ADST4's four sums, of ADST or FLIPADST, in the row pass or the column pass,
+to 4096 modulo 8192 (and in the column pass also to 4095 and 4097), two
+blocks for each case. A random block of residuals within 48 has one residual
+stepped outward from 0 through the residual range until some row or column
+of the pass holds the sum; a new block and position are drawn when none
+does, and the test fails when 100 draws find none. Every lane takes the
+block's type, so lane 0 wins and the record's cost, the levels and the
+coefficients all follow the rounded output. The draws are made one to a
+statement, and the test prints a hash of the blocks it sent; the hashes of
+the four-state simulator's and sign-off's runs are the same
+(``2e997c6b27cfa47e`` for rdoq, ``9f9e0f891d71dc94`` for rdoq4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - rdoq
+     - rdoq4
+   * - fault, bench of ``07bc4b5`` (four-state simulator, 12 runs)
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - fault, bench with ``half_steps``, seed 3 run (four-state simulator
+       and sign-off's bench)
+     - fails, 16 errors on 12 blocks
+     - fails, 24 errors on 12 blocks
+   * - RTL of ``07bc4b5``, bench with ``half_steps`` (sign-off's lock,
+       design, bench, coverage and mutants checks)
+     - passes
+     - passes
+
+The 12 blocks that fail are the ones whose third output is at 4096 (row and
+column passes) or 4097 (column pass), 4 from the row pass and 8 from the
+column pass, and no other. The first error in rdoq's sign-off bench:
+
+.. code-block:: text
+
+    ERROR: record mismatch on block 212 beat 0: got 00000000000000000000301e000d90a4 want 00000000000000000000301e000d8f97 (cycle 58258,             58258350)
+
+A first version of the test, which stepped the residual through -256..255
+only, found no block for the second output in the row pass, where the sum
+``s3 (u0 + u1 - u3)`` needs ``x0 + x1 - x3`` at 1024 modulo 2048, and
+failed with ``no block found with ADST4 sum 1 at 4096 modulo 8192 in the row
+pass (ADST)``.
+
+With the test in (``3636f67``), ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 6`` passed for both configurations, with
+the same survivors as the release 1.5 runs (5, 96 and 102 in rdoq; 7, 16
+and 106 in rdoq4) and coverage of 99.0% of lines and 98.3% of branches in
+both. Sign-off's draw does not hold this fault, so its mutant counts do not
+change. In those runs the seed 3 run took 2.4 s (rdoq) and 3.1 s (rdoq4) in
+sign-off's bench, and the 12 runs 32.4 s and 41.6 s in all; rdoq4's is over
+sign-off's advice of 40 s, as it was before (40.7 to 48 s).

@@ -27,7 +27,9 @@ runs, `make signoff CONFIG=NAME THREADS=8 SIGNOFF_JOBS=3
 SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder,
 gave `SIGNOFF PASS` with every own part passed, for `rdoq` and for `rdoq4`,
 and rebuilt the first runs' layouts byte for byte; the figures below are
-theirs.
+theirs. After `eb2476e` the bench gained the `half_steps` test (ADST4 sums
+at half steps, `runs/mutants.rst`); the RTL, constraints and layouts are
+release 1.5's, and no release run has been made with the new bench.
 
 Release 1.4 (commit `a311e3b`, `runs/release_1.4.rst`) has the fault
 above in its ring node. No ECO script
@@ -150,6 +152,12 @@ the same layout.
 - `reset_release` tests each ring reset offset at one phase of the pin
   edges and checks only the words read back, not which FIFO entry held
   which write.
+- `scan_order` sends different blocks in the four-state simulator and in
+  sign-off's simulator: run alone with seed 3 in rdoq, its record counts
+  differ (EOB 0 in 48 and 40 records), while `types` alone gives the same
+  counts in both. It draws a block's quantizer index, lambda and amplitude
+  in the arguments of one call, whose order of evaluation the language
+  leaves open. Each simulator checks its own blocks against the model.
 - The hand-off SDC counts output delays from its reference register in a way
   that is kind to the pipe's outputs; the path classes time them under the
   stricter reading too, and none misses.
