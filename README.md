@@ -208,8 +208,8 @@ clock-gate bench, the bench of the other clock gates
 (`make clock-gate-bench`) and the rate-bank stall bench
 (`make stall-bench`), each with its self-test, all for `rdoq`. For `rdoq4`
 it runs sign-off's lock, design and bench checks and the stall bench with
-its self-test (`make ci-rdoq4`). It took 8 minutes (473 s) on the machine's
-15 cores on a clean clone of `6d5307e` with an empty `HOME`.
+its self-test (`make ci-rdoq4`). It took 7 minutes (417 s) on the machine's
+15 cores on a clean clone of `97e5766` with an empty `HOME`.
 
 `make signoff` runs outside CI, in about two hours for `rdoq` (123 minutes
 in its release 1.5 release run at three sign-off jobs) and three to four
