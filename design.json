@@ -71,7 +71,7 @@
       "+test=types,scan_order,half_steps +seed=3",
       "+test=extremes,admission_follow +seed=4",
       "+test=backpressure,admission_stall +seed=5",
-      "+test=reset_core,crossing_core +seed=6",
+      "+test=reset_core,crossing_core,reset_reads +seed=6",
       "+test=reset_ring,crossing_ring +seed=7",
       "+test=reset_both,crossing_both +seed=8",
       "+test=ring,reset_nested,reset_release +seed=9",

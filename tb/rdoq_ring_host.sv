@@ -17,6 +17,7 @@ module rdoq_ring_host (
   localparam int    TAKE_AFTER_RESET = 4;     // ring cycles after ring_rst_n rises
   localparam int    DROP_WINDOW = 18;         // 16 ring cycles and the input register
   localparam int    CORE_SETTLE = 24;         // ring cycles after a core reset
+  localparam int    RESULT_SETTLE = 12;       // ring cycles after a core reset; interface note, Resets
   localparam int    MAX_TRIES = 400;
   localparam real   STROBE = 8.5;             // ns after a ring_clk edge
 
@@ -213,6 +214,11 @@ module rdoq_ring_host (
     return slot_got[id % SLOTS];
   endfunction
 
+  // the host's number of the ring edge after which the frame's header was sent
+  function automatic longint k_in_of(int id);
+    return slot_k_in[id % SLOTS];
+  endfunction
+
   // no repeats of writes taken so far
   task automatic forget_taken();
     redo.delete();
@@ -294,7 +300,7 @@ module rdoq_ring_host (
       payload_expect[0] = {1'b1, 5'b0, read_kind, read_addr};
       payload_expect[4:1] = read_data;
       invalid_allowed = (read_state == READ_UNSURE) ||
-                  (k_in - read_k < NODE_GAP) || (k_in - core_low_k < CORE_SETTLE);
+                  (k_in - read_k < NODE_GAP) || (k_in - core_low_k < RESULT_SETTLE);
     end
     read_state = droppable(k_in) ? READ_UNSURE : READ_HELD;
     read_kind = f.kind;

@@ -1681,6 +1681,146 @@ module rdoq_tb;
     wait_outputs();
   endtask
 
+  // READS AFTER A CORE RESET
+
+  localparam int READS_CORE_CYCLES = 81;     // ring cycles of rst_n low
+  localparam int READS_FIRST_TO = 12;        // first read frame 0 to 12 ring cycles after the rise
+  localparam int READS_FRAMES = 6;
+  localparam int READS_SETTLE = 12;          // ring cycles after the rise; interface note, Resets
+  localparam int READS_QIDX = NESTED_QIDX + 2;
+
+  int reads_points = 0;
+  int reads_failed = 0;
+  int reads_empty = 0;                       // read frames without a result before the settling point
+  int reads_latest_empty = -1;               // ring cycles after the rise of the latest of them
+
+  // A write and a read of one step word are taken 6 and 14 ring cycles into a
+  // core reset of 81 ring cycles, optionally with a ring reset inside it. Read
+  // frames then follow at a fixed spacing of 8 or 9 ring cycles, the first of
+  // them FIRST ring cycles after rst_n rises (its header sampled at the
+  // FIRST+1th ring edge after the rise). Each read frame that comes back done
+  // must carry the result of the read taken before it; one whose header comes
+  // READS_SETTLE or more ring cycles after the rise must come back done and
+  // must not carry an empty result.
+  task automatic reads_after_reset(int first, int spacing, bit ring_too);
+    string where;
+    real phase = (first % 2 == 0) ? 0.3 : 0.7;
+    int id_w, id_r;
+    int ids [READS_FRAMES];
+    frame_t fr [READS_FRAMES];
+    longint rise_k;
+    logic [1:0] prev_kind;
+    logic [7:0] prev_addr;
+    logic [63:0] prev_data;
+    logic [63:0] word;
+    int errors_before = errors;
+
+    where = $sformatf("first read %0d ring cycles after rst_n rises, spacing %0d%s", first, spacing,
+                      ring_too ? ", ring reset inside the core reset" : "");
+    word = table_value(KIND_STEP, host_tables.read(KIND_STEP, READS_QIDX), '0);
+    foreach (fr[j]) begin
+      int kind = pick(S_RING, 0, 3);
+      int addr;
+      case (kind)
+        KIND_CONFIG: addr = pick(S_RING, 0, 8'h30);
+        KIND_SCAN:   addr = pick(S_RING, 0, 63);
+        KIND_RATE: begin
+          int plane = pick(S_RING, 0, 1);
+          int size = pick(S_RING, 0, 1);
+          addr = rate_address(size, plane);
+        end
+        default:     addr = av1_qidx[pick(S_RING, 0, av1_qidx.size() - 1)];
+      endcase
+      fr[j] = make_frame(0, 0, kind, addr, '0);
+    end
+
+    u_host.idle(10);
+    u_host.judge_results = 0;
+    @(posedge ring_clk);                       // ring edge 0
+    rise_k = u_host.strobe_k + 1 + READS_CORE_CYCLES;   // the host's number of ring edge 81
+    #(phase * ring_period_ns);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(READS_CORE_CYCLES * ring_period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        if (ring_too) begin
+          #(32 * ring_period_ns);
+          ring_rst_n = 1'b0;
+          #(5 * ring_period_ns);
+          ring_rst_n = 1'b1;
+        end
+      end
+      begin
+        repeat (5) @(posedge ring_clk);
+        u_host.submit(make_frame(0, 1, KIND_STEP, READS_QIDX, word), id_w);
+        repeat (8) @(posedge ring_clk);
+        u_host.submit(make_frame(0, 0, KIND_STEP, READS_QIDX, '0), id_r);
+        repeat (READS_CORE_CYCLES - 13 + first) @(posedge ring_clk);
+        u_host.gap = spacing;
+        foreach (fr[j]) u_host.submit(fr[j], ids[j]);
+        u_host.wait_back(id_w);
+        u_host.wait_back(id_r);
+        foreach (ids[j]) u_host.wait_back(ids[j]);
+        u_host.gap = 8;
+      end
+    join
+    u_host.idle(7);
+    u_host.judge_results = 1;
+
+    if (!u_host.done_of(id_w) || !u_host.done_of(id_r))
+      fail($sformatf("%s: write and read of step word %h in the core reset came back done %b %b", where,
+                     8'(READS_QIDX), u_host.done_of(id_w), u_host.done_of(id_r)));
+    prev_kind = KIND_STEP;
+    prev_addr = READS_QIDX;
+    prev_data = word;
+    foreach (ids[j]) begin
+      longint at = u_host.k_in_of(ids[j]) - rise_k;
+      logic [4:0][15:0] got = u_host.payload_of(ids[j]);
+      if (j == 0 && at != first) fail($sformatf("%s: first read frame sent %0d ring cycles after the rise", where, at));
+      if (!u_host.done_of(ids[j])) begin
+        if (at >= READS_SETTLE)
+          fail($sformatf("%s: read frame %0d ring cycles after the rise came back not done", where, at));
+        continue;
+      end
+      if (got[0][15] === 1'b1) begin
+        if (got[0] !== {1'b1, 5'b0, prev_kind, prev_addr} || got[4:1] !== prev_data)
+          fail($sformatf("%s: read frame %0d ring cycles after the rise carried status %h data %h, expected the read of kind %0d addr %h: %h",
+                         where, at, got[0], got[4:1], prev_kind, prev_addr, prev_data));
+      end else if (got !== '0) begin
+        fail($sformatf("%s: read frame %0d ring cycles after the rise carried status %h data %h", where, at, got[0], got[4:1]));
+      end else if (at >= READS_SETTLE) begin
+        fail($sformatf("%s: read frame %0d ring cycles after the rise carried no valid result; the read of kind %0d addr %h was taken before it",
+                       where, at, prev_kind, prev_addr));
+      end else begin
+        reads_empty++;
+        if (at > reads_latest_empty) reads_latest_empty = int'(at);
+      end
+      prev_kind = fr[j].kind;
+      prev_addr = fr[j].addr;
+      prev_data = host_tables.read(fr[j].kind, fr[j].addr);
+    end
+    reads_points++;
+    if (errors > errors_before) reads_failed++;
+  endtask
+
+  task automatic test_reset_reads();
+    readies(READY_ALWAYS, READY_ALWAYS, READY_ALWAYS);
+    gap_pct = 0;
+    wait_outputs();
+    idle_input(20);
+    for (int ring_too = 0; ring_too < 2; ring_too++)
+      for (int spacing = 8; spacing <= 9; spacing++)
+        for (int first = 0; first <= READS_FIRST_TO; first++)
+          reads_after_reset(first, spacing, ring_too[0]);
+    $display("reset_reads: %0d points, first read 0 to %0d ring cycles after the rise at spacings 8 and 9, %0d failed; %0d empty results before %0d ring cycles, the latest at %0d",
+             reads_points, READS_FIRST_TO, reads_failed, reads_empty, READS_SETTLE, reads_latest_empty);
+    stream_mixed(4, 2, 0);
+    wait_outputs();
+  endtask
+
   // CROSSING UNDER RESET
 
   localparam int SWEEP_CYCLES = 270;         // clk cycles from three ring edges before the write's header
@@ -1993,6 +2133,7 @@ module rdoq_tb;
         "admission_follow": test_admission_follow();
         "reset_nested": test_reset_nested();
         "reset_release": test_reset_release();
+        "reset_reads":  test_reset_reads();
         "half_steps":   test_half_steps();
         default:        finish_fail({"unknown test ", tests[i]});
       endcase
