@@ -506,3 +506,36 @@ in both configurations and passes on release 1.5's.
      - ``reset_release`` (seed 9 run): two writes held through a core reset,
        the ring reset falling 3 ring cycles before to 12 after the core
        reset's release, both words read back at each point
+
+Release 1.6 fault
+-----------------
+
+Release 1.5 was read against the same documents in both configurations, and
+the fault below went into release 1.6. Its test failed on release 1.5's RTL
+in both configurations and passes on release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - After a core reset in which a write and a read waited, read frames at
+       a spacing of 8 or 9 ring cycles, the first 4 or 5 ring cycles after
+       ``rst_n`` rose, came back done with no valid result for as long as
+       the traffic lasted: each read completed only after the next read
+       frame's payload had passed, when a later read was already taken.
+     - high
+     - A read frame holds back a completing read only while it sends a
+       valid result from the node's shadow copy, which it can do only when
+       no read is outstanding; a frame without a valid result holds nothing.
+       From 12 ring cycles after the rise each read frame carries the read
+       before it (specification, Clocks and resets; interface note, Resets).
+     - ``reset_reads`` (seed 6 run): the first read frame 0 to 12 ring
+       cycles after the rise, spacings 8 and 9, with and without a ring
+       reset inside the core reset, each read frame's payload checked
+       against the read before it

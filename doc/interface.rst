@@ -665,7 +665,9 @@ the output valids by ``rst_n`` acts at once.
        already taken wait and are performed after the reset, then marked as
        read results as usual. The node goes on taking operations while a
        FIFO entry is free, so frames to it come back not done once two
-       operations wait.
+       operations wait. A read frame whose header comes 12 or more
+       ``ring_clk`` cycles after the rise of ``rst_n`` carries the result of
+       the read before it; an earlier one may carry no valid result.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - The node still forwards frames and counts hops, but takes no

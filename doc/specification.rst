@@ -435,7 +435,14 @@ an acknowledge toggle comes back through another. The FIFO head is held stable
 while its request is outstanding, and the read result is held stable from its
 acknowledge to the next operation, so both are qualified by the synchronized
 toggles. These paths are bounded with ``set_max_delay`` at one ``clk``
-period.
+period. The node copies the result into a shadow register when the
+acknowledge arrives, and a read frame to the node that carries a valid result
+sends its payload from the shadow. A read that completes while such a payload
+passes waits until it has passed, so that the shadow stays intact. A valid
+result means that no read was outstanding at the frame's header, so only the
+frame's own read can wait. A frame without a valid result sends zeros and
+holds no operation, so reads that queued up behind a core reset each complete
+as soon as their acknowledge arrives.
 
 Each reset is asserted and released through its own two-flop synchronizer,
 and every other flop resets synchronously. ``rst_n`` never reaches a flop's

@@ -241,9 +241,14 @@ module rdoq_ring (
   logic filled0;
   logic filled1;
 
-  // A read frame to this node returns the shadow copy of the last result.
-  // A read that completes meanwhile waits, so that the copy stays intact.
-  assign returning = frame_return & prev_valid & (prev_position < 3'd5);
+  // A read frame to this node that carries a valid result sends it from the
+  // shadow copy, and a read that completes while the payload passes waits
+  // until it has passed, so that the copy stays intact. A valid result means
+  // that no read was outstanding at the header, so the frame's own read is the
+  // only one that can wait. A frame without a valid result sends zeros and
+  // holds nothing, so reads queued behind a core reset are not held back
+  // frame after frame.
+  assign returning = frame_return & snap_valid & prev_valid & (prev_position < 3'd5);
 
   // A read taken after the one completing keeps the result marked invalid.
   assign later_read = head_now ? ((state0_now != FREE) && !fifo_write0) : ((state1_now != FREE) && !fifo_write1);
