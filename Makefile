@@ -194,7 +194,7 @@ $(WORK_HOME)/cts.done: $(HASHES)/cts $(WORK_HOME)/place.done
 LOG_DIR := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
 
 $(HASHES)/route: $(HASHES)/cts FORCE
-	$(call update_hash,$(HASHES)/cts flow/global_route.tcl $(wildcard flow/$(CONFIG)_route.mk),"$(PNR_VERSION)")
+	$(call update_hash,$(HASHES)/cts flow/global_route.tcl $(wildcard flow/$(CONFIG)_route.mk flow/$(CONFIG)_global_route.tcl),"$(PNR_VERSION)")
 
 $(WORK_HOME)/route.done: $(HASHES)/route $(WORK_HOME)/cts.done
 	rm -f $@ $(WORK_HOME)/final.done $(RESULTS)/5_* $(RESULTS)/6_*
