@@ -4,19 +4,19 @@ rdoq,bench_latency_cycles,108
 rdoq,bench_latency_cycles_admission_follow,109
 rdoq,bench_latency_cycles_admission_gaps,109
 rdoq,bench_latency_cycles_admission_stall,109
-rdoq,cell_area_um2,16449.1
+rdoq,cell_area_um2,16464.4
 rdoq,core_area_um2,53229.2
 rdoq,die_area_um2,53416.5
 rdoq,excepted_endpoints,2670
 rdoq,exceptions,27
-rdoq,hold_slack_ns,0.006174
+rdoq,hold_slack_ns,0.008886
 rdoq,max_delays_ns,11
 rdoq,period_ns,1
-rdoq,power_mw,53.694
-rdoq,setup_slack_ns,0.018695
+rdoq,power_mw,53.6717
+rdoq,setup_slack_ns,0.024929
 rdoq,synth_cells,104757
 rdoq,timed_endpoints,80210
-rdoq,wire_length_um,755264
+rdoq,wire_length_um,754604
 rdoq4,bench_cycles_per_block,66
 rdoq4,bench_latency_cycles,109
 rdoq4,bench_latency_cycles_admission_follow,109
