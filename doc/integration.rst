@@ -5,12 +5,11 @@ These notes are for placing Darjeeling-RDOQ in an encoder pipe. The block is
 routed and signed off as one flat level in an L, the 231.12 um bounding
 square less its north-east quarter. The ports and their behaviour are in the
 interface note, and the build in the specification. Figures below come from
-rdoq's release 1.5 layout, signed off at ``eb2476e``: its release run (``make
+rdoq's release 1.6 layout, signed off at ``e26c13a``: its release run (``make
 signoff CONFIG=rdoq THREADS=8 SIGNOFF_ARGS=--release`` from a clean
-checkout, ``runs/release_1.5.rst``) and the first such run on ``6d5307e``,
-which built the same layout byte for byte, unless another run is named.
-Release 1.5 is a new layout of the mended RTL in the same outline, with the
-same pins and macro placement as releases 1.1 to 1.4.
+checkout, ``runs/release_1.6.rst``), unless another run is named. Release 1.6
+is a new layout of the mended RTL in the same outline, with the same pins and
+macro placement as releases 1.1 to 1.5.
 
 Four-lane derivative
 --------------------
@@ -18,8 +17,9 @@ Four-lane derivative
 rdoq4 is the same RTL built with four lanes and 20 macros in an L of its
 own, the 255.96 um bounding square less its north-east quarter. Its closure
 layout was released in release 1.3 (``runs/rdoq4_closure.rst``,
-``runs/release_1.3.rst``), and releases 1.4 and 1.5 lay it out again with
-the repaired RTL (``runs/release_1.4.rst``, ``runs/release_1.5.rst``). The rest of these notes are rdoq's
+``runs/release_1.3.rst``), and releases 1.4 to 1.6 lay it out again with
+the repaired RTL (``runs/release_1.4.rst``, ``runs/release_1.5.rst``,
+``runs/release_1.6.rst``). The rest of these notes are rdoq's
 unless rdoq4 is named. Its ports are rdoq's with two differences: ``res_tx_type`` is 16 bits, four for each lane, and
 ``scan_in`` and ``scan_out`` are 80 bits.
 
@@ -27,7 +27,8 @@ unless rdoq4 is named. Its ports are rdoq's with two differences: ``res_tx_type`
 ``build/rdoq4/handoff``, under the same file names; the committed ones take
 rdoq4's names (``views/rdoq4.lef``, ``views/rdoq4_SS_max.lib`` and the
 other five models, ``views/rdoq4_macro_clock.txt``). From the builds of
-release 1.5:
+release 1.6 in the project's folder, which the release runs rebuilt byte for
+byte:
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +37,10 @@ release 1.5:
      - rdoq
      - rdoq4
    * - routed database, DEF and GDS
-     - 252.8, 151.9 and 164.1 MB
-     - 357.7, 210.3 and 225.8 MB
+     - 256.2, 154.5 and 167.5 MB
+     - 355.7, 209.8 and 225.6 MB
    * - netlist with scan
-     - 14.9 MB
+     - 15.0 MB
      - 19.9 MB
    * - abstract
      - 98 kB
@@ -48,11 +49,11 @@ release 1.5:
      - 1.0 MB each
      - 1.1 MB each
    * - parasitics, one file a corner
-     - 205.8 MB each
-     - 281.4 MB each
+     - 210.8 MB each
+     - 282.3 MB each
    * - constraints, one file a mode
      - 0.2 MB each
-     - 0.2 MB each
+     - 0.3 MB each
    * - macro clock arrivals against their flops
      - 4 kB, 23 macro clock pins
      - 5 kB, 28 macro clock pins
@@ -68,10 +69,14 @@ straps each for VDD and VSS. ``make pin-trial CONFIG=rdoq4`` routed a small
 top to every coefficient pin and both ends of every other interface with no
 overflow, marker or open. Its hand-off SDC counts ``rst_n``'s delay from
 the clock's edge at the pin (the specification's Timing section, Reset
-bound), and its models' port slacks matched the flat netlist and SPEF
-within 0.5 ps at SS, TT and FF over 818 port slacks and 8 reset arcs a
-corner, and ``scan_en``'s two slacks in the shift mode, in its first release
-1.5 release run. Its power is
+bound). In its release 1.6 release run the comparison of its models with
+the flat netlist and SPEF (``make handoff-liberty-check``) failed at SS on
+one port slack: ``rst_n``'s setup slack reads 930.08 ps through the models
+and 928.99 ps flat, 1.09 ps kinder than the flat timing, against the
+check's 0.5 ps. Every other port slack and the 8 reset arcs at SS were
+within 0.5 ps, and the run reported no verdict for TT and FF, whose checks
+ran beside the failing one. The cause was not found; a top that times
+``rst_n`` against rdoq4's SS models should allow 1.1 ps. Its power is
 in the Power section below.
 
 Both configurations keep the top module and cell name ``rdoq``, because one
@@ -97,10 +102,10 @@ ones are built only.
      - Size
    * - routed database, DEF and GDS
      - ``rdoq.odb``, ``rdoq.def``, ``rdoq.gds``
-     - 253.3, 152.2 and 164.5 MB
+     - 256.2, 154.5 and 167.5 MB
    * - netlist with scan
      - ``rdoq.v``
-     - 14.8 MB
+     - 15.0 MB
    * - abstract
      - ``rdoq.lef`` (``views/rdoq.lef``)
      - 98 kB
@@ -109,7 +114,7 @@ ones are built only.
      - 1.0 MB each
    * - parasitics, one file a corner
      - ``spef/rdoq_SS.spef``, ``_TT``, ``_FF``
-     - 206.1 MB each
+     - 210.8 MB each
    * - constraints, one file a mode
      - ``sdc/rdoq_func.sdc``, ``sdc/rdoq_shift.sdc``
      - 0.2 MB each
@@ -174,7 +179,7 @@ top that holds the SDC's delays as numbers cannot do. Their arcs are
 compared instead: each reset's latest and earliest delay from its pin to
 every output that it reaches, through the models against the flat netlist,
 within the same 0.5 ps, so that a top applies its own reading of the bound
-to delays that match the block's. In rdoq's first release 1.5 release run
+to delays that match the block's. In rdoq's release 1.6 release run
 every port slack and reset arc was within the check's 0.5 ps at SS, TT and FF, over
 778 port slacks and 8 reset arcs a corner, and so were ``scan_en``'s two
 slacks in the shift mode.
@@ -186,12 +191,12 @@ reading in both checks. Counted from the early arrival, an output's setup
 required time comes earlier by the spread between the register's two
 arrivals, and counted from the late arrival its hold required time comes
 later by the same amount. This is a property of the hand-off SDC rather than
-of the models. The path classes of rdoq's release 1.5 layout (``make
-path-classes`` in its second release run, with sign-off's parasitics) time every
+of the models. The path classes of rdoq's release 1.6 layout (``make
+path-classes`` in its release run, with sign-off's parasitics) time every
 output under both readings, with no credit for the clock path that the
 register shares with the launching flop. That session picks the reference
-register at each corner alone, and at SS its arrivals are 40.8 ps apart for
-``clk`` and 19.0 ps for ``ring_clk``. The reset bounds to
+register at each corner alone, and at SS its arrivals are 37.7 ps apart for
+``clk`` and 23.5 ps for ``ring_clk``. The reset bounds to
 ``dec_valid``, ``lvl_valid`` and ``coef_valid`` take no reference arrival,
 keep their slack and remain the worst setup paths of their groups.
 
@@ -205,29 +210,29 @@ keep their slack and remain the worst setup paths of their groups.
      - Worst path from the reference register, early arrival (ps)
    * - decision
      - 550 ps
-     - +16.8
-     - +16.8
-     - +172.0
+     - +33.3
+     - +33.3
+     - +156.8
    * - levels
      - 500 ps
-     - +23.2
-     - +23.2
-     - +151.4
+     - +39.7
+     - +39.7
+     - +177.4
    * - coefficients
      - 350 ps
-     - +161.9
-     - +161.9
-     - +366.7
+     - +195.4
+     - +195.4
+     - +343.6
    * - ring
      - 4 ns
-     - +5,734.4
-     - +5,715.3
-     - +5,715.3
+     - +5,672.9
+     - +5,649.3
+     - +5,649.3
 
 No output group would miss its budget under the stricter reading. Hold at
-FF counted from the late arrival, 23.5 ps after the early one for ``clk``
-and 10.6 ps for ``ring_clk``, stays positive too, and its least slack is
-+25.2 ps at the decision outputs.
+FF counted from the late arrival, 24.4 ps after the early one for ``clk``
+and 12.2 ps for ``ring_clk``, stays positive too, and its least slack is
++33.3 ps at the decision outputs.
 
 Placement in the pipe
 ---------------------
@@ -274,25 +279,26 @@ Clocks
 
 ``clk`` enters at the east end of the west leg's north edge and drives one
 balanced tree. The block's own insertion from the pin to the registers is
-about 269 ps at SS, 209 ps at TT and 175 ps at FF (sign-off's mean
+about 254 ps at SS, 195 ps at TT and 163 ps at FF (sign-off's mean
 arrival), the mean that the port budgets count from. The latest sink is at
-306.9 ps at SS and 210.7 ps at FF, and skew over every flop and macro clock
-pin is 28.8 ps by sign-off (30.6 ps at SS and 31.7 ps at FF by the clock
-judge). The pipe's tree must deliver ``clk`` to the pin so that the pipe's
-own registers at the block's ports meet the budgets below, which means the
-pipe's registers should see the clock about 269 ps (SS) after the block's
-pin does, or the difference must come out of the port budgets.
+296.2 ps at SS and 192.5 ps at FF by the clock judge, and skew over every
+flop and macro clock pin is 31.4 ps by sign-off (31.4 ps at SS and 27.4 ps
+at FF by the clock judge). The pipe's tree must deliver ``clk`` to the pin
+so that the pipe's own registers at the block's ports meet the budgets
+below, which means the pipe's registers should see the clock about 254 ps
+(SS) after the block's pin does, or the difference must come out of the
+port budgets.
 
 Each of the 23 macro clock pins runs behind a clock gate of its own, which
 stands beside the macro and is driven from the tree. The pins arrive from
-5 ps before to 15 ps after the mean of the flops that talk to them at SS,
-and from 2 ps before to 19 ps after at FF, and the worst hold slack on
-those paths is 10.2 ps at FF (``views/macro_clock.txt``). That slack, and
-every slack of a path through a macro pin, is an estimate, because the
-macros' only timing view is typical (``tt_1.0_25.0``) and serves both corners
-with a 10% derate. ``ring_clk`` is
-asynchronous to ``clk`` and needs no balancing with it. Its own tree reaches
-the ring node in about 140 ps at SS and 83 ps at FF.
+4 ps before to 9 ps after the mean of the flops that talk to them at SS,
+and from 0 to 13 ps after at FF, and the worst hold slack on those paths is
+18.4 ps at FF (``views/macro_clock.txt``). That slack, and every slack of a
+path through a macro pin, is an estimate, because the macros' only timing
+view is typical (``tt_1.0_25.0``) and serves both corners with a 10% derate.
+``ring_clk`` is asynchronous to ``clk`` and needs no balancing with it. Its
+own tree reaches the ring node's registers in about 153 ps at SS and 97 ps
+at FF (sign-off's mean arrival; the latest at 165.1 ps and 106.8 ps).
 
 Boundary timing
 ---------------
@@ -312,30 +318,30 @@ later than that by more than the hold slack of its port would miss hold.
      - Hold slack, FF (ps)
    * - residual ports
      - 400 ps
-     - +82.1
-     - +20.2
+     - +116.9
+     - +17.0
    * - decision outputs
      - 550 ps
-     - +16.8
-     - +26.7
+     - +33.3
+     - +26.9
    * - level outputs
      - 500 ps
-     - +23.2
-     - +24.3
+     - +39.7
+     - +43.2
    * - coefficient outputs
      - 350 ps
-     - +161.9
-     - +26.2
+     - +195.4
+     - +25.7
    * - ring
      - 4 ns of the 10 ns ``ring_clk`` cycle
-     - +5,006.1
-     - +11.9
+     - +4,909.2
+     - +15.6
 
-The residual inputs' hold slack at FF is +20.2 ps (``res_tx_type[6]`` into
+The residual inputs' hold slack at FF is +17.0 ps (``res_data[31]`` into
 the front end's port register), so the pipe's registers that drive them may
-be clocked at most 20.2 ps after the block's mean arrival at FF. The figures
-are the path classes' (``make path-classes`` in rdoq's second release 1.5
-release run). Each interface's hold figure is its worst port, the ready
+be clocked at most 17.0 ps after the block's mean arrival at FF. The figures
+are the path classes' (``make path-classes`` in rdoq's release 1.6 release
+run). Each interface's hold figure is its worst port, the ready
 inputs for the three output interfaces.
 The residual ports' setup figure is ``rst_n`` to ``res_ready``, and the
 decision, level and coefficient outputs' are the reset bounds to their
@@ -366,19 +372,19 @@ and repeats every frame that comes back without its done bit.
 Power
 -----
 
-The block draws 53.5 mW at TT on sign-off's workload run (rdoq's release
-1.5 release run), of which 39 mW are the macros' locked figures, 6.5 mW the
-macros' views and 8.0 mW the standard cells. Leakage is 2.47 mW at TT. At
-SS, 0.63 V, 100 C, the same activity gives 14.8 mW before the locked macro
-figures, 53.8 mW with them, of which 4.16 mW is leakage (1.96 mW in the
+The block draws 53.7 mW at TT on sign-off's workload run (rdoq's release
+1.6 layout), of which 39 mW are the macros' locked figures, 6.5 mW the
+macros' views and 8.2 mW the standard cells. Leakage is 2.53 mW at TT. At
+SS, 0.63 V, 100 C, the same activity gives 15.3 mW before the locked macro
+figures, 54.3 mW with them, of which 4.53 mW is leakage (2.34 mW in the
 standard cells and 2.19 mW in the macros, whose typical view serves every
 corner); ``make power-report`` gives the split by unit and clock gate.
 Each of the eight pipes pays these figures once.
 
-Static drop inside the block is 1.03% of VDD and 0.53% of VSS at TT, with
+Static drop inside the block is 0.80% of VDD and 1.02% of VSS at TT, with
 the grid fed on every M9 strap, against a budget of 3% a rail. The pipe's
 grid must feed the M9 straps and keep its own drop within the remaining
-1.97% (VDD) and 2.47% (VSS) of the supply.
+2.20% (VDD) and 1.98% (VSS) of the supply.
 
 Sign-off's workload leaves the core idle most of the time (48 blocks), so a
 pipe budgets with the figures at the sustained rate. We take them over the
@@ -403,50 +409,50 @@ sessions at TT and at SS, 0.63 V, 100 C. Figures in mW:
      - whole run
      - 21,220.75 to 23,794.75 ns
    * - Total at TT
-     - 53.5
-     - 105.1
-     - 62.6
-     - 131.0
+     - 53.7
+     - 105.8
+     - 62.3
+     - 130.1
    * - Macros at TT (locked figures and views)
      - 45.5
      - 73.1
      - 52.3
      - 88.9
    * - Standard cells at TT
-     - 8.0
-     - 32.0
-     - 10.4
-     - 42.1
+     - 8.2
+     - 32.7
+     - 10.0
+     - 41.2
    * - Leakage at TT
-     - 2.47
-     - 2.41
-     - 2.98
-     - 2.90
+     - 2.53
+     - 2.46
+     - 2.95
+     - 2.89
    * - Total at SS 100 C
-     - 53.8
-     - 100.5
-     - 63.2
-     - 125.5
+     - 54.3
+     - 101.6
+     - 62.8
+     - 124.6
    * - Leakage at SS 100 C
-     - 4.16
-     - 3.76
-     - 5.34
-     - 4.82
+     - 4.53
+     - 4.06
+     - 5.21
+     - 4.73
    * - Static drop, VDD / VSS
-     - 1.03% / 0.53%
-     - 1.12% / 1.18%
-     - 0.90% / 0.67%
+     - 0.80% / 1.02%
      - 1.16% / 1.17%
+     - 0.87% / 0.89%
+     - 1.16% / 1.16%
 
 The drop at the window's power is sign-off's own check run on that
 window's activity, not a scaled figure: the window's extra power lies in
 other places than the workload's, and scaling the workload's drop by the
-power ratio would give 2.02% and 1.04% for rdoq. At the sustained rate the
-pipe's grid must keep its own drop within 1.88% (VDD) and 1.82% (VSS) for
-rdoq, and 1.84% and 1.83% for rdoq4. The window is one seed of dense 8x8
+power ratio would give 1.58% and 2.01% for rdoq. At the sustained rate the
+pipe's grid must keep its own drop within 1.84% (VDD) and 1.83% (VSS) for
+rdoq, and 1.84% and 1.84% for rdoq4. The window is one seed of dense 8x8
 blocks with the ring idle, its activity comes from a zero-delay simulation,
 so glitches are left out, and the locked macro figures do not follow
 activity. Both configurations' figures are from sign-off's runs of their
-release 1.5 layouts (``make power-report`` on the figure-check runs for the
+release 1.6 layouts (``make power-report`` on the figure-check runs for the
 split and SS, the release runs for the drop) and ``make pipe-power`` on the
 same layouts.

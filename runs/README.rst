@@ -449,6 +449,134 @@ the further draws).
      - 155,101
      - 21,143
      - ``release_1.5.rst``
+   * - rdoq and rdoq4 release 1.6, shadow copied at each read frame's header
+       (a first mend of the ring node, not kept)
+     - not committed
+     - global placement: the scan stitch stopped, chain 0 would hold 346
+       flops (300 allowed)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reported
+     - not reported
+     - ``release_1.6.rst``
+   * - rdoq4 release 1.6, first build (ring node mended)
+     - ``917ebbb``
+     - global route
+     - not reported
+     - not reported
+     - not reached
+     - 3 (free tracks, at the inner corner)
+     - not reached
+     - not reported
+     - not reported
+     - ``release_1.6.rst``
+   * - rdoq4 release 1.6, cells near the inner corner padded (trial)
+     - ``917ebbb``
+     - global route
+     - not reported
+     - not reported
+     - not reached
+     - 3 (free tracks, at the inner corner)
+     - not reached
+     - not reported
+     - not reported
+     - ``release_1.6.rst``
+   * - rdoq4 release 1.6, blockages at the inner corner (trial)
+     - ``917ebbb``
+     - detailed placement (its check failed on tap cells under the
+       blockages)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reported
+     - not reported
+     - ``release_1.6.rst``
+   * - rdoq4 release 1.6, M5 reserve a tenth
+     - ``c779037``
+     - GDS, sign-off figure checks (bench, size, placement, routing, power,
+       slack, exceptions, constrained)
+     - +27.3 (SS)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - not run
+     - 154,463
+     - 21,065
+     - ``release_1.6.rst``
+   * - rdoq release 1.6, first build
+     - ``917ebbb``
+     - GDS, sign-off figure checks as rdoq4's
+     - +18.7 (SS)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - not run
+     - not reported
+     - 16,449
+     - ``release_1.6.rst``
+   * - rdoq, release 1.6 first release run (clean checkout, ``--release``)
+     - ``2e6a047``
+     - whole sign-off, stopped after ``electrical`` failed (``ring_rst_n``
+       without a port buffer)
+     - +18.7 (SS)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - not reached
+     - not reported
+     - 16,449
+     - ``release_1.6.rst``
+   * - rdoq4, release 1.6 first release run (clean checkout, ``--release``)
+     - ``2e6a047``
+     - whole sign-off, stopped with rdoq's run after 16 checks had passed
+     - +27.3 (SS)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - not reached
+     - not reported
+     - 21,065
+     - ``release_1.6.rst``
+   * - rdoq release 1.6, input ports buffered
+     - ``87061a8``
+     - GDS, sign-off figure checks as before and electrical
+     - +24.9 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not run
+     - not reported
+     - 16,464
+     - ``release_1.6.rst``
+   * - rdoq, release 1.6 release run (clean checkout, ``--release``)
+     - ``e26c13a``
+     - GDS, whole sign-off (SIGNOFF PASS) and every own part, the layout of
+       the project's build
+     - +24.9 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 (116 windows)
+     - 116,182
+     - 16,464
+     - ``release_1.6.rst``
+   * - rdoq4, release 1.6 release run (clean checkout, ``--release``)
+     - ``e26c13a``
+     - GDS, whole sign-off (SIGNOFF PASS) and every own part but the hand-off
+       Liberty check at SS (``rst_n`` 1.09 ps over) and its self-test
+     - +27.3 (SS)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 (136 windows)
+     - 154,463
+     - 21,065
+     - ``release_1.6.rst``
 
 Bench figures by run are in ``admission.rst``, and the mutant survivors in
 ``mutants.rst``.
